@@ -1,0 +1,87 @@
+# Alrescha-HDR implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS := 8
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+SYNTH_RESULTS := $(SYNTH_DIR)/results/ihp-sg13g2/alrescha/base
+SYNTH_REPORTS := $(SYNTH_DIR)/reports/ihp-sg13g2/alrescha/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+ALR_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
+export ALR_RTL
+SETTINGS := flow/scripts/settings.tcl
+SDC := flow/constraints/alrescha_func.sdc flow/constraints/alrescha_shift.sdc
+
+.PHONY: all synth floorplan scan pdn place place-report check-floorplan test-check-floorplan clean-flow FORCE
+all: place
+
+# A stage reruns when the hash of its inputs changes. Each stamp holds the hashes, and the stamp
+# of the stage before it is one of the inputs, so a change anywhere upstream reaches every later stage.
+
+# Synthesis
+synth: $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(ALR_RTL) flow/synth/config.mk $(SDC)
+
+$(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	tclsh scripts/count_cells.tcl $(SYNTH_REPORTS)/synth_stat.txt $@
+
+# Floorplan
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+$(FLOW_DIR)/floorplan.stamp: $(SYNTH_DIR)/synth.stamp FORCE
+	@scripts/stamp.sh $@ $(SYNTH_DIR)/synth.stamp flow/scripts/floorplan.tcl $(SETTINGS)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp | $(SYNTH_DIR)/cell_count.txt
+	IN_DB=$(SYNTH_RESULTS)/1_synth.odb OUT_DB=$@ $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+
+# Scan replacement
+scan: $(FLOW_DIR)/scan.odb
+
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/floorplan.stamp flow/scripts/scan.tcl
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp | $(FLOW_DIR)/floorplan.odb
+	IN_DB=$(FLOW_DIR)/floorplan.odb OUT_DB=$@ $(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(FLOW_DIR)/scan.log
+
+# Power grid
+pdn: $(FLOW_DIR)/pdn.odb
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/scan.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/scan.stamp flow/scripts/pdn.tcl
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp | $(FLOW_DIR)/scan.odb
+	IN_DB=$(FLOW_DIR)/scan.odb OUT_DB=$@ $(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
+
+# Placement
+place: $(FLOW_DIR)/place.odb
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/pdn.odb
+	IN_DB=$(FLOW_DIR)/pdn.odb OUT_DB=$@ $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+
+# Placement reports and picture
+place-report: $(FLOW_DIR)/place.odb
+	IN_DB=$(FLOW_DIR)/place.odb REPORT_DIR=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/place_report.tcl 2>&1 | tee $(FLOW_DIR)/place_report.log
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/place.odb
+	FLOORPLAN_DB=$(FLOW_DIR)/floorplan.odb PLACED_DB=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+test-check-floorplan: $(FLOW_DIR)/place.odb
+	tests/check_floorplan_bad.sh $(FLOW_DIR)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
