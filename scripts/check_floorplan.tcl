@@ -1,0 +1,309 @@
+# Floorplan and scan check
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+    global passed failed
+    if {$ok} {
+        puts "PASS $name: $detail"
+        incr passed
+    } else {
+        puts "FAIL $name: $detail"
+        incr failed
+    }
+}
+
+# Plan targets
+set utilization_target 53.0
+set utilization_tolerance 2.0
+set aspect_target 1.6
+set aspect_tolerance 0.01
+set gap_min 45.0
+set gap_max 60.0
+set channel_min 180.0
+set channel_max 220.0
+set chain_target 8
+set signal_layer_set {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+if {[catch {
+    source [file dirname [info script]]/../flow/scripts/settings.tcl
+    foreach variable {FLOORPLAN_DB PLACED_DB} {
+        if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+            error "$variable is not set or not readable"
+        }
+    }
+
+    # Measure utilization on the floorplan database
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+    set block [[$floorplan_db getChip] getBlock]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set utilization [expr {100.0 * $area / $core_area}]
+    check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.1f%% of the core at the floorplan, target %.0f +- %.0f" $utilization $utilization_target $utilization_tolerance]
+    odb::dbDatabase_destroy $floorplan_db
+
+    # Load the placed design with its timing
+    read_db $::env(PLACED_DB)
+    read_corners
+    read_sdc $func_sdc
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    proc um {value} {
+        return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+
+    # Check the outline
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    check outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
+        [format "die %.2f x %.2f um, %.3f to 1 with the long side east-west" [um [$die dx]] [um [$die dy]] $aspect]
+
+    # Find the macros and hold them to the plan
+    set macros [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] $inst
+        }
+    }
+    check macro_count [expr {[lsort [dict keys $macros]] eq [lsort [dict keys $macro_plan]]}] \
+        "[dict size $macros] macros: [lsort [dict keys $macros]]"
+    dict for {name inst} $macros {
+        set status [$inst getPlacementStatus]
+        check macro_fixed:$name [expr {$status in {FIRM LOCKED COVER}}] "placement status $status"
+    }
+
+    # Check that the pins face the channel or the logic
+    dict for {name inst} $macros {
+        if {![dict exists $macro_plan $name]} continue
+        lassign [dict get $macro_plan $name] column row orientation
+        set box [$inst getBBox]
+        set pin_y 0.0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin_box [$iterm getBBox]
+            set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+            incr pins
+        }
+        set pin_y [expr {$pin_y / $pins}]
+        set facing [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north"}]
+        set wanted [expr {$row eq "north" ? "south" : "north"}]
+        check macro_pins:$name [expr {$facing eq $wanted}] "[$inst getOrient], pins face $facing, plan $wanted"
+    }
+
+    # Measure the gaps and the channel
+    set boxes [dict map {name inst} $macros {$inst getBBox}]
+    proc box_of {name} {
+        upvar boxes boxes
+        return [dict get $boxes $name]
+    }
+    set north_west [box_of u_line_store.u_ram0.u_macro]
+    set north_east [box_of u_line_store.u_ram1.u_macro]
+    set inner_west [box_of u_line_store.u_ram2.u_macro]
+    set inner_east [box_of u_line_store.u_ram3.u_macro]
+    set south_west [box_of u_calib.u_ram0.u_macro]
+    set south_east [box_of u_calib.u_ram1.u_macro]
+    foreach {label first second} [list \
+            west_gap_north $core $north_west west_gap_inner $core $inner_west west_gap_south $core $south_west] {
+        set width [um [expr {[$second xMin] - [$first xMin]}]]
+        check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+    }
+    foreach {label first second} [list \
+            spine_north $north_west $north_east spine_inner $inner_west $inner_east spine_south $south_west $south_east] {
+        set width [um [expr {[$second xMin] - [$first xMax]}]]
+        check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+    }
+    foreach {label upper lower} [list channel_west $north_west $inner_west channel_east $north_east $inner_east] {
+        set height [um [expr {[$upper yMin] - [$lower yMax]}]]
+        check $label [expr {$height >= $channel_min && $height <= $channel_max}] [format "%.2f um" $height]
+    }
+
+    # Check the rows: line store at the north edge, calibration at the south edge below the spine
+    check north_row [expr {[$north_west yMax] == [$core yMax] && [$north_east yMax] == [$core yMax]}] \
+        [format "top at %.2f um, core top %.2f um" [um [$north_west yMax]] [um [$core yMax]]]
+    check calibration_row [expr {[$south_west yMin] == [$core yMin] && [$south_east yMin] == [$core yMin]
+                                 && [$south_west xMax] == [$north_west xMax] && [$south_east xMin] == [$north_east xMin]}] \
+        [format "bottom at %.2f um, gap %.2f to %.2f um under the spine" [um [$south_west yMin]] [um [$south_west xMax]] [um [$south_east xMin]]]
+
+    # Check that no macro overlaps the gaps or the channel
+    set gap_dbu [expr {round($gap_min * [$block getDbUnitsPerMicron])}]
+    set channel_dbu [expr {round($channel_min * [$block getDbUnitsPerMicron])}]
+    set free_regions [list \
+        west_gap [list [$core xMin] [$core yMin] [expr {[$core xMin] + $gap_dbu}] [$core yMax]] \
+        spine [list [$north_west xMax] [$core yMin] [expr {[$north_west xMax] + $gap_dbu}] [$core yMax]] \
+        channel [list [$core xMin] [expr {[$north_west yMin] - $channel_dbu}] [$core xMax] [$north_west yMin]]]
+    foreach {label region} $free_regions {
+        lassign $region x0 y0 x1 y1
+        set inside {}
+        dict for {name box} $boxes {
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend inside $name
+            }
+        }
+        check free_$label [expr {[llength $inside] == 0}] \
+            [format "%.2f x %.2f um, macros inside: %s" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {[llength $inside] ? $inside : "none"}]]
+    }
+
+    # Check the pin sides
+    proc pin_side {bterm} {
+        set die [[ord::get_db_block] getDieArea]
+        set box [$bterm getBBox]
+        if {[$box xMin] <= [$die xMin]} { return west }
+        if {[$box xMax] >= [$die xMax]} { return east }
+        if {[$box yMin] <= [$die yMin]} { return south }
+        if {[$box yMax] >= [$die yMax]} { return north }
+        return inside
+    }
+    set wrong {}
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        switch -glob $name {
+            clk_pix - rst_pix_n - pix_in_* { set wanted west }
+            hdr_out_* { set wanted east }
+            default { set wanted south }
+        }
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            lappend unplaced $name
+        } elseif {[pin_side $bterm] ne $wanted} {
+            lappend wrong "$name on [pin_side $bterm]"
+        }
+    }
+    check pin_sides [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] \
+        "[llength [$block getBTerms]] ports, wrong side: [expr {[llength $wrong] ? $wrong : "none"}], unplaced: [expr {[llength $unplaced] ? $unplaced : "none"}]"
+
+    # Check the clock and reset pins
+    set west_pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [pin_side $bterm] ne "west"} continue
+        lappend west_pins [list [[$bterm getBBox] yMin] [$bterm getName]]
+    }
+    set lowest [lmap entry [lrange [lsort -integer -index 0 $west_pins] 0 1] {lindex $entry 1}]
+    check pixel_clock_pin [expr {$lowest eq {clk_pix rst_pix_n}}] "lowest west pins: $lowest"
+    set register_x0 [$south_east xMax]
+    set outside {}
+    foreach name {clk_reg rst_reg_n} {
+        set box [[$block findBTerm $name] getBBox]
+        if {[$box xMin] < $register_x0} {
+            lappend outside $name
+        }
+    }
+    check register_clock_pin [expr {[llength $outside] == 0}] \
+        [format "clk_reg and rst_reg_n east of %.2f um: %s" [um $register_x0] [expr {[llength $outside] ? "no, $outside" : "yes"}]]
+
+    # Trace the scan chains from scan_in to scan_out
+    proc clock_of {inst} {
+        return [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+    }
+    # Step from a net to the next scan input or scan_out port, through buffers that repair added
+    proc chain_step {net} {
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list [$iterm getInst] ""]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return [list "" [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+                    foreach output [$driver getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        return {"" ""}
+    }
+    set chains 0
+    set on_chain [dict create]
+    set lengths [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+        set net [$bterm getNet]
+        set flops {}
+        set end ""
+        while {$net ne "NULL"} {
+            lassign [chain_step $net] next end
+            if {$next eq ""} break
+            lappend flops $next
+            set net [[$next findITerm Q] getNet]
+        }
+        set domains [lsort -unique [concat {*}[lmap inst $flops {clock_of $inst}]]]
+        set last [lindex $flops end]
+        set last_d [expr {$last eq "" ? "NULL" : [[$last findITerm D] getNet]}]
+        set sync_end 0
+        if {$last_d ne "NULL"} {
+            foreach iterm [$last_d getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [$driver findITerm SCD] ne "NULL" && [clock_of $driver] ne $domains} {
+                    set sync_end 1
+                }
+            }
+        }
+        check chain:$bit [expr {$end eq "scan_out\[$bit\]" && [llength $domains] == 1 && !$sync_end}] \
+            "[llength $flops] flops, clock $domains, ends at [expr {$end eq "" ? "nothing" : $end}][expr {$sync_end ? ", last flop is a first synchronizer stage" : ""}]"
+        if {[llength $flops] > 0} {
+            incr chains
+            dict lappend lengths $domains [llength $flops]
+            foreach inst $flops {
+                dict set on_chain [$inst getName] 1
+            }
+        }
+    }
+    check chain_count [expr {$chains == $chain_target}] "$chains chains, target $chain_target"
+    dict for {domain counts} $lengths {
+        set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+        check chain_balance:$domain [expr {$spread <= 1}] "lengths $counts"
+    }
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+            incr missing
+        }
+    }
+    check chains_cover_flops [expr {$missing == 0}] "$missing scan flops on no chain"
+
+    # Check the routing layers in the flow settings and on the grid
+    lassign $signal_layers low high
+    set low_index [lsearch $signal_layer_set $low]
+    set high_index [lsearch $signal_layer_set $high]
+    check signal_layers [expr {$low_index >= 0 && $high_index >= $low_index}] \
+        "flow settings route signals on $low to $high, allowed Metal1 to Metal5"
+    set top_metal2 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                    incr top_metal2
+                }
+            }
+        }
+    }
+    check no_top_metal2 [expr {$top_metal2 == 0 && [lsearch $supply_layers TopMetal2] < 0}] \
+        "$top_metal2 supply shapes on TopMetal2, supply layers $supply_layers"
+} error]} {
+    puts "FAIL check_floorplan: $error"
+    incr failed
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed > 0 || $passed == 0}]
