@@ -1,0 +1,63 @@
+# Alrescha-HDR clock tree, routing and hand-off
+
+VIEW_DIR := build/views
+CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
+
+.PHONY: cts route gds views check-clock test-check-clock
+
+# Clock tree
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/place.stamp flow/scripts/cts.tcl
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
+	IN_DB=$(FLOW_DIR)/place.odb OUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+
+# Routing
+route: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/cts.stamp flow/scripts/route.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
+	IN_DB=$(FLOW_DIR)/4_cts.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+
+# Layout stream and picture
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/finish.tcl
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
+	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+
+# Hand-off views, one session a corner
+views: $(VIEW_DIR)/views.done
+
+$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/views.tcl
+
+$(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/6_final.gds
+	rm -f $@
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/alrescha.gds
+	touch $@
+
+# Pixel clock insertion delay and skew, one session a corner
+check-clock: $(CLOCK_DB)
+	for corner in slow fast; do \
+	    CHECK_DATABASE=$(CLOCK_DB) CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl || exit 1; \
+	done
+
+# The clock check must fail against a skew target that no tree meets
+test-check-clock: $(CLOCK_DB)
+	CHECK_DATABASE=$(CLOCK_DB) CHECK_CORNER=slow SKEW_TARGET_NS=0.01 \
+	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(FLOW_DIR)/test_check_clock.log; \
+	    test $${PIPESTATUS[0]} -ne 0
+	grep -q "skew .* (target 0.010): FAIL" $(FLOW_DIR)/test_check_clock.log
+	@echo "test-check-clock: check_clock failed on the 0.01 ns skew target, as it must"

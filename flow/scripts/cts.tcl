@@ -1,0 +1,70 @@
+# Alrescha-HDR clock tree
+
+source [file dirname [info script]]/settings.tcl
+
+# Load the placed design and both corners
+# The libraries go in ahead of the database. Read after it, they leave the tree builder without masters
+# for its dummy loads (CTS-0118).
+read_corners
+read_db $::env(IN_DB)
+set ::env(ALR_TEST_FREE) 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# Build the trees of clk_pix, its gated branches and clk_reg
+# Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster takes 8 sinks at most.
+# The trunk from the southwest pin gets a buffer every 100 um.
+repair_clock_inverters
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -repair_clock_nets
+report_cts
+
+# Legalize the tree buffers
+detailed_placement
+check_placement
+
+# Read the constraints again against the built tree
+# The port budgets count from the mean register arrival, which the SDC measures only once this flag is set.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report timing before repair
+foreach corner {slow fast} {
+    puts [format "cts: before repair %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Legalize the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing after repair
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts [format "cts: after repair %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUT_DB)

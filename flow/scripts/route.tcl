@@ -1,0 +1,94 @@
+# Alrescha-HDR routing
+
+source [file dirname [info script]]/settings.tcl
+
+# Load the clock tree database and both corners
+# The libraries go in ahead of the database, as in the clock tree stage.
+read_corners
+read_db $::env(IN_DB)
+set ::env(ALR_TEST_FREE) 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# Route globally on Metal2 to Metal5
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_route.rpt -verbose
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "route: global %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+
+# Repair slew and capacitance, then hold, on the global routes
+# Setup reads pessimistic here and recovers once extracted, so only true misses are repaired.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Protect the gates against antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Report timing after the repairs
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "route: repaired %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+
+# Fill the rows before detailed routing
+# Decap cells break rule M1.b, so only plain fill goes in. Placed ahead of the router, it stays clean.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+global_connect
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Repair antennas that the detailed routes left
+# A diode needs a free site, so the fill makes way and goes back after each round.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "route: antenna round $round"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+}
+check_antennas -report_file $report_dir/antennas.rpt
+check_placement -verbose
+
+# Save the routed design
+# The database and DEF go out before extraction, which drops the router's patches.
+global_connect
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+
+# Report timing on the extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+foreach corner {slow fast} {
+    puts [format "route: extracted %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $report_dir/route_setup_slow.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $report_dir/route_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
+report_design_area

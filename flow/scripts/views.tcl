@@ -1,0 +1,52 @@
+# Alrescha-HDR hand-off views
+
+source [file dirname [info script]]/settings.tcl
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+# Load the routed design at one corner
+# Each corner gets a session of its own. With both loaded, the fast model takes the slow clock-to-output.
+define_corners $corner
+foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+}
+read_db $::env(IN_DB)
+set block_name [[ord::get_db_block] getName]
+source $platform_dir/setRC.tcl
+
+# Read the functional constraints without their driving cells
+# A timing model counts the clock port's driving cell into every arc, and the integrator adds its own.
+rename set_driving_cell project_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+rename set_driving_cell {}
+rename project_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+# Extract at the corner's end of the RC spread
+# The flow's rules are nominal. The kit's minimum and maximum rule sets lie about 12% either side.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set rc_factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $view_dir/${block_name}_$corner.spef
+read_spef $view_dir/${block_name}_$corner.spef
+
+# Report the corner's slack
+puts [format "views: %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# Write the timing model
+# The model carries the tree's insertion delay, so the ports' source latency is left out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $view_dir/${block_name}_$corner.lib
+
+# Write the corner-free views once, from the slow session
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $view_dir/$block_name.v
+    write_sdc -no_timestamp $view_dir/${block_name}_func.sdc
+}
