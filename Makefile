@@ -9,6 +9,7 @@ FLOW_DIR := build/flow
 SYNTH_RESULTS := $(SYNTH_DIR)/results/ihp-sg13g2/alrescha/base
 SYNTH_REPORTS := $(SYNTH_DIR)/reports/ihp-sg13g2/alrescha/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 ALR_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
@@ -71,8 +72,9 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/pdn.odb
 
 # Placement reports and picture
 place-report: $(FLOW_DIR)/place.odb
-	IN_DB=$(FLOW_DIR)/place.odb REPORT_DIR=$(FLOW_DIR)/reports QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/place_report.tcl 2>&1 | tee $(FLOW_DIR)/place_report.log
+	IN_DB=$(FLOW_DIR)/place.odb REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/place_report.tcl 2>&1 | tee $(FLOW_DIR)/place_report.log
+	klayout -zz -r scripts/layout_picture.py -rd DEF=$(FLOW_DIR)/reports/place.def -rd OUT=$(FLOW_DIR)/reports/placed.png \
+	    -rd LEFS=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place.odb
@@ -85,3 +87,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+include flow/backend.mk
