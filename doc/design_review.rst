@@ -113,7 +113,7 @@ record that covers the row. Bench runs are the `+test=` names of the top-level t
      - With `clk_pix` stopped and `rst_pix_n` high, a table access waited for an acknowledge forever, because the
        reset state still showed the domain running.
      - high
-     - A 32-cycle time-out in `clk_reg` ends the access without effect and withdraws the request; pixel-domain
+     - A time-out of 33 `clk_reg` cycles ends the access without effect and withdraws the request; pixel-domain
        accesses are refused until a heartbeat of the restarted clock shows that the old request has drained.
      - bench run `clock_stop`
    * - A1

@@ -355,10 +355,11 @@ every accepted `pix_in_sof` pixel, the shadows load the last snapshot that was c
 the whole frame, its flush included. So a frame never uses a half-written set, and writes without a commit never
 reach the pixels.
 
-STATUS.COPY_PENDING is 1 from the COMMIT write until the copy has completed. A frame whose `pix_in_sof` pixel comes
-after you have read COPY_PENDING as 0 uses the committed values. A commit before the first frame after a reset
-works the same way. If a copy is still in flight when you write COMMIT again, the COMMIT write is acknowledged only
-when that copy has ended, so that the snapshot never changes while the pixel domain may sample it.
+STATUS.COPY_PENDING is 1 from the COMMIT write until the copy has completed, and also while the pixel domain is in
+reset and a snapshot exists. A frame whose `pix_in_sof` pixel comes after you have read COPY_PENDING as 0 uses the
+committed values. A commit before the first frame after a reset works the same way. The copy is taken from the
+snapshot in the cycle it starts, into a crossing register that the pixel domain samples, so a COMMIT never waits
+and can come at any time: if a copy is in flight, another copy with the newer snapshot follows it.
 
 After a pixel reset the shadows hold their reset values and the staging register holds nothing. When the pixel
 domain leaves reset, the last snapshot committed since the last register reset is copied again on its own, so
@@ -378,22 +379,30 @@ without a request, and a write or read of an unused address completes normally (
 
    * - Access
      - Cycles from the first `reg_req` cycle to `reg_ack`
-   * - register domain (0x000 to 0x0FF, 0x200 to 0x7FF)
+   * - register domain (0x000 to 0x0FF, 0x200 to 0x7FF), COMMIT included
      - exactly 1, so `reg_ack` comes in the second cycle
-   * - pixel domain running (pixel status 0x100 to 0x1FF, calibration table 0x800 to 0xFFF)
-     - at most 16 at 24 MHz and 110 MHz
+   * - pixel status (0x100 to 0x1FF), pixel domain running
+     - 4 to 8
+   * - calibration table (0x800 to 0xFFF), pixel domain running
+     - 5 to 10
    * - pixel domain in reset, or draining
-     - at most 3, without effect
+     - exactly 1, without effect
+   * - access in flight when `rst_pix_n` falls
+     - at most 4 after the fall, without effect
    * - pixel clock stopped without reset
      - 34 to 36 (the time-out), without effect
-   * - any, with a configuration copy in flight
+   * - any pixel-domain access while a configuration copy is in flight
      - at most 36 more
 
+These bounds hold for a pixel clock of 100 MHz or more against the 24 MHz register clock. Table and status
+accesses need a pixel clock well above the register clock, and at much lower pixel clock rates they can time out.
+
 Without effect means that a write changes nothing, a read returns 0, and STATUS.PIX_ACCESS_FAILED is set. When a
-pixel-domain access times out, the block enters the draining state (STATUS.DRAINING). Until the pixel clock has run
-for at least 32 cycles with the old request withdrawn, or until a pixel reset has been seen, every pixel-domain
-access completes at once without effect, so a request that the stopped domain might still hold can never act
-later on a new one. Register-domain registers work normally in every state.
+pixel-domain access or a copy times out, the block enters the draining state (STATUS.DRAINING). Until the pixel
+clock has run for at least 16 cycles with the old request withdrawn and the acknowledge low, or until a pixel reset
+has been seen, every pixel-domain access completes at once without effect, so a request that the stopped domain
+might still hold can never act later on a new one. STATUS.PIX_ACCESS_FAILED is set by host accesses only, never by
+a copy, which stays pending and is retried. Register-domain registers work normally in every state.
 
 Registers
 ---------
@@ -468,7 +477,7 @@ When requests meet
    * - configuration writes during a frame
      - no effect on any frame until COMMIT, and then from the next `pix_in_sof`
    * - COMMIT while a copy is in flight
-     - acknowledged when the copy has ended, then the new snapshot is copied
+     - acknowledged at once; the copy in flight completes, then the new snapshot is copied
    * - copy completing in the cycle of the `pix_in_sof` pixel
      - the frame uses the previous snapshot
    * - table or pixel-status access while `rst_pix_n` is low

@@ -148,8 +148,8 @@ after its synchronized request or acknowledge.
 One request and acknowledge pair carries every transfer between the domains: configuration copies, calibration
 table accesses and pixel status accesses. The register side raises the request only while the acknowledge is low,
 so the four-phase handshake always returns to idle on both sides. It withdraws the request when the pixel domain's
-reset state shows reset, or after a time-out of 32 `clk_reg` cycles, and then refuses pixel-domain accesses until
-a heartbeat from the pixel domain (a flop that toggles every 16 `clk_pix` cycles) has changed twice with the
+reset state shows reset, or when the request has waited 33 `clk_reg` cycles, and then refuses pixel-domain accesses
+until a heartbeat from the pixel domain (a flop that toggles every 16 `clk_pix` cycles) has changed twice with the
 acknowledge low, or until the pixel reset is seen. A request that a stopped pixel clock still holds in its
 synchronizer therefore drains before any new one is sent.
 
