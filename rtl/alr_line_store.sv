@@ -1,0 +1,216 @@
+// Line store
+
+module alr_line_store (
+  input  logic        clk,
+  input  logic        srst,
+  input  logic        lead_valid,
+  input  logic [10:0] lead_column,
+  input  logic [1:0]  lead_ring,
+  input  logic        in_valid,
+  input  logic [10:0] in_column,
+  input  logic [6:0]  in_line,
+  input  logic [15:0] in_sample,
+  output logic        out_valid,
+  output logic [10:0] out_column,
+  output logic [6:0]  out_line,
+  output logic [15:0] out_above,
+  output logic [15:0] out_centre,
+  output logic [15:0] out_partner,
+  output logic [15:0] out_below
+);
+
+  localparam logic [10:0] FLUSH_COLUMN = 11'd1920;
+
+  // Track the column that reaches the input in the next cycle
+  // The lead column comes from the input stage, two cycles ahead of the sample.
+  logic        ahead_valid;
+  logic [10:0] ahead_column;
+  logic [1:0]  ahead_ring;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= lead_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_column <= lead_column;
+    ahead_ring   <= lead_ring;
+  end
+
+  // Schedule the reads in phase 0 and the write of the previous group in phase 2
+  logic       read_due;
+  logic       write_due;
+  logic [3:0] read_select;
+  logic [3:0] write_select;
+
+  assign read_due     = ahead_valid && (ahead_column[1:0] == 2'd0) && (ahead_column < FLUSH_COLUMN);
+  assign write_due    = ahead_valid && (ahead_column[1:0] == 2'd2) && (ahead_column[10:2] != 9'd0);
+  assign read_select  = {4{read_due}};
+  assign write_select = write_due ? (4'b0001 << ahead_ring) : 4'b0000;
+
+  // Check that no macro gets two accesses in one cycle
+  always_ff @(posedge clk) begin
+    if (!srst) begin
+      assert ((read_select & write_select) == 4'b0000);
+    end
+  end
+
+  // Register the macro controls
+  logic [3:0]  mem_enable;
+  logic        mem_write;
+  logic        mem_read;
+  logic [8:0]  mem_addr;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      mem_enable <= 4'b0000;
+      mem_write  <= 1'b0;
+      mem_read   <= 1'b0;
+    end else begin
+      mem_enable <= read_select | write_select;
+      mem_write  <= write_due;
+      mem_read   <= read_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_addr <= write_due ? (ahead_column[10:2] - 9'd1) : ahead_column[10:2];
+  end
+
+  // Assemble a word of four samples and hold it for its write
+  logic [15:0] assembly [3];
+  logic [63:0] hold;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      if (in_column[1:0] == 2'd3) begin
+        hold <= {in_sample, assembly[2], assembly[1], assembly[0]};
+      end else begin
+        assembly[in_column[1:0]] <= in_sample;
+      end
+    end
+  end
+
+  // Instantiate the ring of four line macros
+  logic [63:0] mem_rdata [4];
+
+  alr_sram_512x64 u_ram0 (
+    .clk    (clk),
+    .enable (mem_enable[0]),
+    .write  (mem_write),
+    .read   (mem_read),
+    .addr   (mem_addr),
+    .wdata  (hold),
+    .mask   ({64{1'b1}}),
+    .rdata  (mem_rdata[0])
+  );
+
+  alr_sram_512x64 u_ram1 (
+    .clk    (clk),
+    .enable (mem_enable[1]),
+    .write  (mem_write),
+    .read   (mem_read),
+    .addr   (mem_addr),
+    .wdata  (hold),
+    .mask   ({64{1'b1}}),
+    .rdata  (mem_rdata[1])
+  );
+
+  alr_sram_512x64 u_ram2 (
+    .clk    (clk),
+    .enable (mem_enable[2]),
+    .write  (mem_write),
+    .read   (mem_read),
+    .addr   (mem_addr),
+    .wdata  (hold),
+    .mask   ({64{1'b1}}),
+    .rdata  (mem_rdata[2])
+  );
+
+  alr_sram_512x64 u_ram3 (
+    .clk    (clk),
+    .enable (mem_enable[3]),
+    .write  (mem_write),
+    .read   (mem_read),
+    .addr   (mem_addr),
+    .wdata  (hold),
+    .mask   ({64{1'b1}}),
+    .rdata  (mem_rdata[3])
+  );
+
+  // Capture the read data beside the macros
+  // The macro output keeps its word until the next read, so the capture flops load in every cycle and need
+  // no enable in front of them.
+  logic [63:0] captured [4];
+
+  always_ff @(posedge clk) begin
+    captured <= mem_rdata;
+  end
+
+  // Delay the incoming sample to the captured words
+  logic        early_valid;
+  logic [10:0] early_column;
+  logic [6:0]  early_line;
+  logic [15:0] early_sample;
+  logic        late_valid;
+  logic [10:0] late_column;
+  logic [6:0]  late_line;
+  logic [15:0] late_sample;
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      early_valid <= 1'b0;
+      late_valid  <= 1'b0;
+    end else begin
+      early_valid <= in_valid;
+      late_valid  <= early_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_column <= in_column;
+    early_line   <= in_line;
+    early_sample <= in_sample;
+    late_column  <= early_column;
+    late_line    <= early_line;
+    late_sample  <= early_sample;
+  end
+
+  // Select the rows of the centre row r from the ring
+  // Line R sits in macro R mod 4, so row r - 2 is in the macro being rewritten, row r two macros on and the
+  // partner row one macro on either side.
+  logic [1:0]  ring_above;
+  logic [1:0]  ring_centre;
+  logic [1:0]  ring_partner;
+  logic [63:0] word_above;
+  logic [63:0] word_centre;
+  logic [63:0] word_partner;
+
+  assign ring_above   = late_line[1:0];
+  assign ring_centre  = late_line[1:0] + 2'd2;
+  assign ring_partner = late_line[0] ? (late_line[1:0] + 2'd1) : (late_line[1:0] + 2'd3);
+  assign word_above   = captured[ring_above];
+  assign word_centre  = captured[ring_centre];
+  assign word_partner = captured[ring_partner];
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= late_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_column  <= late_column;
+    out_line    <= late_line;
+    out_above   <= word_above[16 * late_column[1:0] +: 16];
+    out_centre  <= word_centre[16 * late_column[1:0] +: 16];
+    out_partner <= word_partner[16 * late_column[1:0] +: 16];
+    out_below   <= late_sample;
+  end
+
+endmodule
