@@ -78,7 +78,7 @@ module alr_regs (
   logic [15:0] zone_end;
   logic [15:0] zone_slope;
   logic        access_failed;
-  logic        copy_pending;
+  logic        copy_queued;
   logic        snapshot_valid;
   logic        draining;
   logic        drain_settled;
@@ -93,6 +93,14 @@ module alr_regs (
   logic        xfer_write;
   logic [10:0] xfer_addr;
   logic [31:0] xfer_wdata;
+  logic        xfer_loop_enable;
+  logic [11:0] xfer_knee;
+  logic [15:0] xfer_dcg_ratio;
+  logic [15:0] xfer_zone_start;
+  logic [15:0] xfer_zone_end;
+  logic [15:0] xfer_zone_slope;
+
+  // Snapshot taken at COMMIT
   logic        snap_loop_enable;
   logic [11:0] snap_knee;
   logic [15:0] snap_dcg_ratio;
@@ -139,6 +147,7 @@ module alr_regs (
   // Track the crossing
   logic link_copy;
   logic link_host;
+  logic copy_pending;
   logic link_free;
   logic link_open;
   logic expired;
@@ -147,15 +156,16 @@ module alr_regs (
   logic raise;
   logic drop;
 
-  assign link_copy  = link_req && xfer_copy;
-  assign link_host  = link_req && !xfer_copy;
-  assign link_open  = pix_ready_sync && !draining;
-  assign link_free  = !link_req && link_open && !ack_sync;
-  assign expired    = (timer == TIMEOUT);
-  assign raise_copy = link_free && copy_pending;
-  assign raise_host = link_free && !copy_pending && host_open && host_pixel;
-  assign raise      = raise_copy || raise_host;
-  assign drop       = link_req && (ack_sync || !pix_ready_sync || expired);
+  assign link_copy    = link_req && xfer_copy;
+  assign link_host    = link_req && !xfer_copy;
+  assign copy_pending = copy_queued || link_copy;
+  assign link_open    = pix_ready_sync && !draining;
+  assign link_free    = !link_req && link_open && !ack_sync;
+  assign expired      = (timer == TIMEOUT);
+  assign raise_copy   = link_free && copy_queued;
+  assign raise_host   = link_free && !copy_queued && host_open && host_pixel;
+  assign raise        = raise_copy || raise_host;
+  assign drop         = link_req && (ack_sync || !pix_ready_sync || expired);
 
   // Complete the host transfer
   logic local_done;
@@ -166,8 +176,7 @@ module alr_regs (
   logic pixel_failed;
   logic commit_done;
 
-  // A COMMIT write waits while a copy is in flight, so the snapshot holds still while the pixel side may take it
-  assign local_done    = host_open && !host_pixel && !(commit_write && link_copy);
+  assign local_done    = host_open && !host_pixel;
   assign pixel_done    = link_host && ack_sync && pix_ready_sync;
   assign pixel_refused = host_open && host_pixel && !link_host && !link_open;
   assign pixel_timeout = link_host && pix_ready_sync && !ack_sync && expired;
@@ -175,13 +184,11 @@ module alr_regs (
   assign pixel_failed  = pixel_refused || (link_host && !pix_ready_sync) || pixel_timeout || stuck_timeout;
   assign commit_done   = local_done && commit_write;
 
-  // End a copy
+  // Time out a copy
   logic copy_timeout;
-  logic copy_done;
   logic enter_drain;
 
   assign copy_timeout = link_copy && pix_ready_sync && !ack_sync && expired;
-  assign copy_done    = link_copy && ack_sync && pix_ready_sync;
   assign enter_drain  = pixel_timeout || stuck_timeout || copy_timeout;
 
   // Select the read data
@@ -267,20 +274,21 @@ module alr_regs (
     end
   end
 
-  // Keep a copy pending until the pixel side has the snapshot
-  // A pixel reset empties the staging register, so the copy is armed again for as long as the reset is seen.
+  // Queue a copy until its request is raised
+  // A pixel reset empties the staging register, so the copy is queued again for as long as the reset is seen. A
+  // COMMIT in the cycle of the raise keeps the queue set, because the raise still takes the older snapshot.
   always_ff @(posedge clk_reg or negedge reg_arst_n) begin
     if (!reg_arst_n) begin
       snapshot_valid <= 1'b0;
-      copy_pending   <= 1'b0;
+      copy_queued    <= 1'b0;
     end else begin
       if (commit_done) begin
         snapshot_valid <= 1'b1;
       end
-      if (commit_done || (snapshot_valid && !pix_ready_sync)) begin
-        copy_pending <= 1'b1;
-      end else if (copy_done) begin
-        copy_pending <= 1'b0;
+      if (commit_done || copy_timeout || (snapshot_valid && !pix_ready_sync)) begin
+        copy_queued <= 1'b1;
+      end else if (raise_copy) begin
+        copy_queued <= 1'b0;
       end
     end
   end
@@ -297,6 +305,8 @@ module alr_regs (
   end
 
   // Load the request data
+  // Every crossing data register changes only as its request is raised, never while draining, because the pixel
+  // side can still accept a request from before a time-out and take these registers when its clock restarts.
   always_ff @(posedge clk_reg) begin
     if (raise) begin
       xfer_copy  <= raise_copy;
@@ -306,6 +316,14 @@ module alr_regs (
       xfer_write <= reg_we;
       xfer_addr  <= reg_addr[10:0];
       xfer_wdata <= reg_wdata;
+    end
+    if (raise_copy) begin
+      xfer_loop_enable <= snap_loop_enable;
+      xfer_knee        <= snap_knee;
+      xfer_dcg_ratio   <= snap_dcg_ratio;
+      xfer_zone_start  <= snap_zone_start;
+      xfer_zone_end    <= snap_zone_end;
+      xfer_zone_slope  <= snap_zone_slope;
     end
   end
 
@@ -510,15 +528,15 @@ module alr_regs (
     end
   end
 
-  // Copy the snapshot into staging
+  // Copy the configuration into staging
   always_ff @(posedge clk_pix) begin
     if (serve && serve_copy) begin
-      stage_loop_enable <= snap_loop_enable;
-      stage_knee        <= snap_knee;
-      stage_dcg_ratio   <= snap_dcg_ratio;
-      stage_zone_start  <= snap_zone_start;
-      stage_zone_end    <= snap_zone_end;
-      stage_zone_slope  <= snap_zone_slope;
+      stage_loop_enable <= xfer_loop_enable;
+      stage_knee        <= xfer_knee;
+      stage_dcg_ratio   <= xfer_dcg_ratio;
+      stage_zone_start  <= xfer_zone_start;
+      stage_zone_end    <= xfer_zone_end;
+      stage_zone_slope  <= xfer_zone_slope;
     end
   end
 
