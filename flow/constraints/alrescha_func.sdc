@@ -76,11 +76,11 @@ set_output_delay {*}$reg_outside -max [expr {0.45 * $reg_period}] [get_ports {sc
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Free test controls in the flow
+# Both are static through a capture cycle, so they are counted from clk_pix alone with the whole period. Their
+# paths into clk_reg registers then fall under the crossing bound below.
 if {[info exists test_controls]} {
-    set_input_delay {*}$pix_outside -max [expr {0.20 * $pix_period}] $test_controls
+    set_input_delay {*}$pix_outside -max 0.0 $test_controls
     set_input_delay {*}$pix_outside -min 0.0 $test_controls
-    set_input_delay {*}$reg_outside -max [expr {0.20 * $reg_period}] -add_delay $test_controls
-    set_input_delay {*}$reg_outside -min 0.0 -add_delay $test_controls
 }
 
 # Crossings between clk_pix and clk_reg
