@@ -391,8 +391,8 @@ without a request, and a write or read of an unused address completes normally (
      - at most 4 after the fall, without effect
    * - pixel clock stopped without reset
      - 34 to 36 (the time-out), without effect
-   * - any pixel-domain access while a configuration copy is in flight
-     - at most 36 more
+   * - any pixel-domain access behind configuration copies (one in flight and one queued at most)
+     - at most 72 more (about 10 more with the pixel clock running)
 
 These bounds hold for a pixel clock of 100 MHz or more against the 24 MHz register clock. Table and status
 accesses need a pixel clock well above the register clock, and at much lower pixel clock rates they can time out.
