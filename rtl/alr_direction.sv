@@ -24,8 +24,14 @@ module alr_direction #(
 );
 
   // Arrays are indexed by j + 2 for the offsets j = -2 to 2.
+  // Subtract both ways and keep the one that is not negative, so each distance takes one adder delay
   function automatic logic [21:0] distance(input logic [21:0] a, input logic [21:0] b);
-    return (a >= b) ? (a - b) : (b - a);
+    logic [22:0] forward;
+    logic [22:0] backward;
+
+    forward  = {1'b0, a} - {1'b0, b};
+    backward = {1'b0, b} - {1'b0, a};
+    return forward[22] ? backward[21:0] : forward[21:0];
   endfunction
 
   // Order the present rows by color and by height
@@ -49,9 +55,6 @@ module alr_direction #(
   // Take the absolute differences of the present plane
   logic [19:0] horizontal [6];
   logic [20:0] vertical [3];
-  logic [21:0] north;
-  logic [21:0] south;
-  logic [21:0] centre_four;
   logic [21:0] north_distance;
   logic [21:0] south_distance;
 
@@ -62,17 +65,50 @@ module alr_direction #(
   assign horizontal[4] = 20'(distance({2'd0, in_partner[2]}, {2'd0, in_partner[4]}));
   assign horizontal[5] = 20'(distance({2'd0, in_partner[1]}, {2'd0, in_partner[3]}));
 
-  assign vertical[0] = 21'(distance({1'b0, even_row[2], 1'b0}, 22'(odd_row[1]) + 22'(odd_row[3])));
-  assign vertical[1] = 21'(distance({1'b0, odd_row[1], 1'b0}, 22'(even_row[0]) + 22'(even_row[2])));
-  assign vertical[2] = 21'(distance({1'b0, odd_row[3], 1'b0}, 22'(even_row[2]) + 22'(even_row[4])));
+  // Take the second differences in one adder each
+  // Both signs of 2 P[j] - Q[j - 1] - Q[j + 1] come from adders of their own, as do both signs of 4 X[0] - N
+  // and 4 X[0] - S, so that no sum feeds a second carry chain.
+  for (genvar term = 0; term < 3; term++) begin : g_vertical
+    logic [19:0] twice;
+    logic [19:0] left;
+    logic [19:0] right;
+    logic [22:0] forward;
+    logic [22:0] backward;
 
-  // Sum the rows two above and two below
-  assign north       = 22'(in_above[0]) + {1'b0, in_above[2], 1'b0} + 22'(in_above[4]);
-  assign south       = 22'(in_below[0]) + {1'b0, in_below[2], 1'b0} + 22'(in_below[4]);
-  assign centre_four = {in_centre[2], 2'd0};
+    if (term == 0) begin : g_centre
+      assign twice = even_row[2];
+      assign left  = odd_row[1];
+      assign right = odd_row[3];
+    end else if (term == 1) begin : g_left
+      assign twice = odd_row[1];
+      assign left  = even_row[0];
+      assign right = even_row[2];
+    end else begin : g_right
+      assign twice = odd_row[3];
+      assign left  = even_row[2];
+      assign right = even_row[4];
+    end
 
-  assign north_distance = distance(centre_four, north);
-  assign south_distance = distance(centre_four, south);
+    assign forward  = {2'd0, twice, 1'b0} - {3'd0, left} - {3'd0, right};
+    assign backward = {3'd0, left} + {3'd0, right} - {2'd0, twice, 1'b0};
+    assign vertical[term] = forward[22] ? backward[20:0] : forward[20:0];
+  end
+
+  logic [23:0] north_forward;
+  logic [23:0] north_backward;
+  logic [23:0] south_forward;
+  logic [23:0] south_backward;
+
+  assign north_forward  = {2'd0, in_centre[2], 2'd0} - {4'd0, in_above[0]} - {3'd0, in_above[2], 1'b0}
+                        - {4'd0, in_above[4]};
+  assign north_backward = {4'd0, in_above[0]} + {3'd0, in_above[2], 1'b0} + {4'd0, in_above[4]}
+                        - {2'd0, in_centre[2], 2'd0};
+  assign south_forward  = {2'd0, in_centre[2], 2'd0} - {4'd0, in_below[0]} - {3'd0, in_below[2], 1'b0}
+                        - {4'd0, in_below[4]};
+  assign south_backward = {4'd0, in_below[0]} + {3'd0, in_below[2], 1'b0} + {4'd0, in_below[4]}
+                        - {2'd0, in_centre[2], 2'd0};
+  assign north_distance = north_forward[23] ? north_backward[21:0] : north_forward[21:0];
+  assign south_distance = south_forward[23] ? south_backward[21:0] : south_forward[21:0];
 
   // Register the differences, the missing-plane values and the tags
   logic                   stage1_valid;
@@ -109,7 +145,8 @@ module alr_direction #(
     end else if (index == 1) begin : g_horizontal
       logic [22:0] sum;
 
-      assign sum     = 23'(north) + 23'(south) + 23'd4;
+      assign sum     = {3'd0, in_above[0]} + {2'd0, in_above[2], 1'b0} + {3'd0, in_above[4]}
+                     + {3'd0, in_below[0]} + {2'd0, in_below[2], 1'b0} + {3'd0, in_below[4]} + 23'd4;
       assign missing = sum[22:3];
     end else if (index == 2) begin : g_down_right
       logic [20:0] pair;
@@ -124,12 +161,12 @@ module alr_direction #(
     end else if (index == 4) begin : g_upper
       logic [21:0] sum;
 
-      assign sum     = north + 22'd2;
+      assign sum     = {2'd0, in_above[0]} + {1'b0, in_above[2], 1'b0} + {2'd0, in_above[4]} + 22'd2;
       assign missing = sum[21:2];
     end else begin : g_lower
       logic [21:0] sum;
 
-      assign sum     = south + 22'd2;
+      assign sum     = {2'd0, in_below[0]} + {1'b0, in_below[2], 1'b0} + {2'd0, in_below[4]} + 22'd2;
       assign missing = sum[21:2];
     end
 

@@ -27,48 +27,106 @@ module alr_window (
   localparam logic [10:0] NEXT_TO_LAST  = 11'd1920;
   localparam logic [10:0] LAST_COLUMN   = 11'd1921;
 
-  // Shift the columns in
-  // shift_clk runs only in cycles with a column entering, so the shift needs no enable. Position 0 holds the
-  // newest column (offset +2) and position 4 the oldest (offset -2).
+  // Replace rows outside the frame by the row on the other side of the centre
+  logic [19:0] above_in;
+  logic [19:0] below_in;
+
+  assign above_in = in_line[3] ? in_below : in_above;
+  assign below_in = in_line[4] ? in_above : in_below;
+
+  // Replace columns outside the frame by the column on the other side of the centre
+  // The replacement is made as the columns shift in, so the window registers feed the direction unit without
+  // logic. A replaced position only ever drops a column outside the frame, which no later pixel of the line
+  // needs. Position p holds offset j = 2 - p, and c is the new centre column.
+  logic enter_first;
+  logic enter_second;
+  logic enter_next_to_last;
+  logic enter_last;
+
+  assign enter_first        = in_column == FIRST_COLUMN;
+  assign enter_second       = in_column == SECOND_COLUMN;
+  assign enter_next_to_last = in_column == NEXT_TO_LAST;
+  assign enter_last         = in_column == LAST_COLUMN;
+
   logic [19:0] above   [5];
   logic [19:0] centre  [5];
   logic [19:0] partner [5];
   logic [19:0] below   [5];
-  logic        left_edge;
-  logic        left_second;
-  logic        right_second;
-  logic        right_edge;
-  logic        column_odd;
-  logic [1:0]  ring;
-  logic        top_rows;
-  logic        bottom_rows;
-  logic        first_row;
-  logic        last_row;
 
   always_ff @(posedge shift_clk) begin
-    above[0]   <= in_above;
-    centre[0]  <= in_centre;
-    partner[0] <= in_partner;
-    below[0]   <= in_below;
-    for (int position = 1; position < 5; position++) begin
-      above[position]   <= above[position - 1];
-      centre[position]  <= centre[position - 1];
-      partner[position] <= partner[position - 1];
-      below[position]   <= below[position - 1];
+    // Offset +2 mirrors to c - 2 for c = 1918 and 1919
+    if (enter_next_to_last || enter_last) begin
+      above[0]   <= above[3];
+      centre[0]  <= centre[3];
+      partner[0] <= partner[3];
+      below[0]   <= below[3];
+    end else begin
+      above[0]   <= above_in;
+      centre[0]  <= in_centre;
+      partner[0] <= in_partner;
+      below[0]   <= below_in;
+    end
+
+    // Offset +1 mirrors to c - 1 for c = 1919
+    if (enter_last) begin
+      above[1]   <= above[2];
+      centre[1]  <= centre[2];
+      partner[1] <= partner[2];
+      below[1]   <= below[2];
+    end else begin
+      above[1]   <= above[0];
+      centre[1]  <= centre[0];
+      partner[1] <= partner[0];
+      below[1]   <= below[0];
+    end
+
+    above[2]   <= above[1];
+    centre[2]  <= centre[1];
+    partner[2] <= partner[1];
+    below[2]   <= below[1];
+
+    // Offset -1 mirrors to c + 1 for c = 0
+    if (enter_first) begin
+      above[3]   <= above[0];
+      centre[3]  <= centre[0];
+      partner[3] <= partner[0];
+      below[3]   <= below[0];
+    end else begin
+      above[3]   <= above[2];
+      centre[3]  <= centre[2];
+      partner[3] <= partner[2];
+      below[3]   <= below[2];
+    end
+
+    // Offset -2 mirrors to c + 2 for c = 0 and 1
+    if (enter_first || enter_second) begin
+      above[4]   <= above_in;
+      centre[4]  <= in_centre;
+      partner[4] <= in_partner;
+      below[4]   <= below_in;
+    end else begin
+      above[4]   <= above[3];
+      centre[4]  <= centre[3];
+      partner[4] <= partner[3];
+      below[4]   <= below[3];
     end
   end
 
+  // Register the tags of the new centre pixel
+  logic       left_edge;
+  logic       right_edge;
+  logic       column_odd;
+  logic [1:0] ring;
+  logic       first_row;
+  logic       last_row;
+
   always_ff @(posedge shift_clk) begin
-    left_edge    <= in_column == FIRST_COLUMN;
-    left_second  <= in_column == SECOND_COLUMN;
-    right_second <= in_column == NEXT_TO_LAST;
-    right_edge   <= in_column == LAST_COLUMN;
-    column_odd   <= in_column[0];
-    ring         <= in_line[1:0];
-    top_rows     <= in_line[3];
-    bottom_rows  <= in_line[4];
-    first_row    <= in_line[5];
-    last_row     <= in_line[6];
+    left_edge  <= enter_first;
+    right_edge <= enter_last;
+    column_odd <= in_column[0];
+    ring       <= in_line[1:0];
+    first_row  <= in_line[5];
+    last_row   <= in_line[6];
   end
 
   // Mark the columns that make an output pixel
@@ -80,47 +138,13 @@ module alr_window (
     end
   end
 
-  // Replace columns outside the frame by the column on the other side of the centre
-  logic [4:0][19:0] above_cols;
-  logic [4:0][19:0] centre_cols;
-  logic [4:0][19:0] partner_cols;
-  logic [4:0][19:0] below_cols;
-
-  // Output index j + 2 takes position 2 - j, or position 2 + j when mirrored.
-  for (genvar offset = 0; offset < 5; offset++) begin : g_column
-    localparam int DIRECT = 4 - offset;
-    localparam int MIRROR = offset;
-
-    if (offset == 2) begin : g_centre
-      assign above_cols[offset]   = above[DIRECT];
-      assign centre_cols[offset]  = centre[DIRECT];
-      assign partner_cols[offset] = partner[DIRECT];
-      assign below_cols[offset]   = below[DIRECT];
-    end else begin : g_side
-      logic mirror;
-
-      if (offset == 0) begin : g_left_outer
-        assign mirror = left_edge || left_second;
-      end else if (offset == 1) begin : g_left_inner
-        assign mirror = left_edge;
-      end else if (offset == 3) begin : g_right_inner
-        assign mirror = right_edge;
-      end else begin : g_right_outer
-        assign mirror = right_second || right_edge;
-      end
-
-      assign above_cols[offset]   = mirror ? above[MIRROR]   : above[DIRECT];
-      assign centre_cols[offset]  = mirror ? centre[MIRROR]  : centre[DIRECT];
-      assign partner_cols[offset] = mirror ? partner[MIRROR] : partner[DIRECT];
-      assign below_cols[offset]   = mirror ? below[MIRROR]   : below[DIRECT];
-    end
+  // Give the window with index j + 2
+  for (genvar offset = 0; offset < 5; offset++) begin : g_offset
+    assign out_above[offset]   = above[4 - offset];
+    assign out_centre[offset]  = centre[4 - offset];
+    assign out_partner[offset] = partner[4 - offset];
+    assign out_below[offset]   = below[4 - offset];
   end
-
-  // Replace rows outside the frame by the row on the other side of the centre
-  assign out_above   = top_rows ? below_cols : above_cols;
-  assign out_below   = bottom_rows ? above_cols : below_cols;
-  assign out_centre  = centre_cols;
-  assign out_partner = partner_cols;
 
   // Derive the tags of the centre pixel
   assign out_channel    = {ring[0], column_odd};
