@@ -13,6 +13,27 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
+# Buffer each clock port at its pin
+# Unbuffered, the port's driver pulls the wire to the tree's root across the die, 0.6 ns and a 0.7 ns slew
+# at the slow corner.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port {clk_pix clk_reg} {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $port -location [list $x $y] \
+        -buffer_name ${port}_root -net_name ${port}_root
+}
+# Mark the port buffers as netlist cells, because the tree builder skips a net that a timing buffer drives.
+foreach port {clk_pix clk_reg} {
+    foreach iterm [[$block findNet $port] getITerms] {
+        [$iterm getInst] setSourceType NETLIST
+    }
+}
+detailed_placement
+
 # Build the trees of clk_pix, its gated branches and clk_reg
 # Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster takes 8 sinks at most.
 # The trunk from the southwest pin gets a buffer every 100 um.

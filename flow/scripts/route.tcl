@@ -36,9 +36,11 @@ foreach corner {slow fast} {
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Route the repaired placement globally again
+# The whole route takes seconds here, and the incremental one overflowed where the full one did not.
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt -verbose
 
 # Protect the gates against antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
