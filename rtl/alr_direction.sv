@@ -7,6 +7,7 @@ module alr_direction #(
   input  logic                   srst,
   input  logic                   in_valid,
   input  logic [1:0]             in_channel,
+  input  logic                   in_green,
   input  logic                   in_lpd_centre,
   input  logic [3:0]             in_marker,
   input  logic [4:0][19:0]       in_above,
@@ -35,8 +36,7 @@ module alr_direction #(
   endfunction
 
   // Order the present rows by color and by height
-  // E has its greens at even offsets and U is the upper row; U equals E when r is odd xor the centre is green.
-  logic             green;
+  // E has its greens at even offsets and U is the upper row. U equals E when c is odd.
   logic             centre_odd;
   logic             upper_even;
   logic [4:0][19:0] even_row;
@@ -44,11 +44,10 @@ module alr_direction #(
   logic [4:0][19:0] upper_row;
   logic [4:0][19:0] lower_row;
 
-  assign green      = in_channel[1] ^ in_channel[0];
   assign centre_odd = in_channel[1];
-  assign upper_even = centre_odd ^ green;
-  assign even_row   = green ? in_centre : in_partner;
-  assign odd_row    = green ? in_partner : in_centre;
+  assign upper_even = in_channel[0];
+  assign even_row   = in_green ? in_centre : in_partner;
+  assign odd_row    = in_green ? in_partner : in_centre;
   assign upper_row  = centre_odd ? in_partner : in_centre;
   assign lower_row  = centre_odd ? in_centre : in_partner;
 

@@ -13,6 +13,7 @@ module alr_window (
   input  logic [19:0]      in_below,
   output logic             out_valid,
   output logic [1:0]       out_channel,
+  output logic             out_green,
   output logic             out_lpd_centre,
   output logic [3:0]       out_marker,
   output logic [4:0][19:0] out_above,
@@ -68,34 +69,31 @@ module alr_window (
     end
 
     // Offset +1 mirrors to c - 1 for c = 1919
+    // The rows two above and below use no offset +1 or -1, so they only shift there.
     if (enter_last) begin
-      above[1]   <= above[2];
       centre[1]  <= centre[2];
       partner[1] <= partner[2];
-      below[1]   <= below[2];
     end else begin
-      above[1]   <= above[0];
       centre[1]  <= centre[0];
       partner[1] <= partner[0];
-      below[1]   <= below[0];
     end
 
+    above[1]   <= above[0];
+    below[1]   <= below[0];
     above[2]   <= above[1];
     centre[2]  <= centre[1];
     partner[2] <= partner[1];
     below[2]   <= below[1];
+    above[3]   <= above[2];
+    below[3]   <= below[2];
 
     // Offset -1 mirrors to c + 1 for c = 0
     if (enter_first) begin
-      above[3]   <= above[0];
       centre[3]  <= centre[0];
       partner[3] <= partner[0];
-      below[3]   <= below[0];
     end else begin
-      above[3]   <= above[2];
       centre[3]  <= centre[2];
       partner[3] <= partner[2];
-      below[3]   <= below[2];
     end
 
     // Offset -2 mirrors to c + 2 for c = 0 and 1
@@ -116,6 +114,7 @@ module alr_window (
   logic       left_edge;
   logic       right_edge;
   logic       column_odd;
+  logic       green;
   logic [1:0] ring;
   logic       first_row;
   logic       last_row;
@@ -124,6 +123,7 @@ module alr_window (
     left_edge  <= enter_first;
     right_edge <= enter_last;
     column_odd <= in_column[0];
+    green      <= in_column[0] ^ in_line[0];
     ring       <= in_line[1:0];
     first_row  <= in_line[5];
     last_row   <= in_line[6];
@@ -147,7 +147,9 @@ module alr_window (
   end
 
   // Derive the tags of the centre pixel
+  // Keep a register of its own for green, because it steers the wide row selects of the direction unit
   assign out_channel    = {ring[0], column_odd};
+  assign out_green      = green;
   assign out_lpd_centre = ring[1];
   assign out_marker     = {left_edge && first_row, left_edge, right_edge, right_edge && last_row};
 

@@ -265,6 +265,7 @@ module alrescha #(
   // Window
   logic             window_lpd_centre;
   logic [1:0]       window_channel;
+  logic             window_green;
   logic [3:0]       window_marker;
   logic [4:0][19:0] window_above;
   logic [4:0][19:0] window_centre;
@@ -284,6 +285,7 @@ module alrescha #(
     .in_below       (column_below),
     .out_valid      (window_valid),
     .out_channel    (window_channel),
+    .out_green      (window_green),
     .out_lpd_centre (window_lpd_centre),
     .out_marker     (window_marker),
     .out_above      (window_above),
@@ -308,6 +310,7 @@ module alrescha #(
     .srst           (pix_srst),
     .in_valid       (window_valid),
     .in_channel     (window_channel),
+    .in_green       (window_green),
     .in_lpd_centre  (window_lpd_centre),
     .in_marker      (window_marker),
     .in_above       (window_above),
