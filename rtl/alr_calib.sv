@@ -78,7 +78,7 @@ module alr_calib (
   // A host write changes only the half of the word that tab_addr[0] selects.
   logic [63:0] mem_wdata;
   logic [63:0] mem_mask;
-  logic [63:0] mem_rdata [2];
+  logic [1:0][63:0] mem_rdata;
 
   assign mem_wdata = {tab_wdata, tab_wdata};
   assign mem_mask  = {{32{tab_addr[0]}}, {32{!tab_addr[0]}}};
@@ -106,7 +106,7 @@ module alr_calib (
   );
 
   // Capture the pipeline words only after a pipeline read
-  logic [63:0] table_word [2];
+  logic [1:0][63:0] table_word;
 
   always_ff @(posedge clk) begin
     if (pipe_capture) begin
@@ -144,6 +144,8 @@ module alr_calib (
   logic        parity;
   logic        spd_centre;
   logic [1:0]  lane;
+  logic [63:0] word_own;
+  logic [63:0] word_other;
   logic [15:0] ratio_own;
   logic [15:0] ratio_other;
   logic [31:0] ratio_stage;
@@ -151,8 +153,10 @@ module alr_calib (
   assign lane        = lane_delay[2];
   assign parity      = ring_delay[2][0];
   assign spd_centre  = !ring_delay[2][1];
-  assign ratio_own   = table_word[parity][16 * lane +: 16];
-  assign ratio_other = table_word[!parity][16 * lane +: 16];
+  assign word_own    = table_word[parity];
+  assign word_other  = table_word[!parity];
+  assign ratio_own   = word_own[16 * lane +: 16];
+  assign ratio_other = word_other[16 * lane +: 16];
 
   always_ff @(posedge clk) begin
     ratio_stage <= {spd_centre ? ratio_other : ratio_own, ratio_own};

@@ -52,8 +52,8 @@ module alr_direction #(
   assign lower_row  = centre_odd ? in_centre : in_partner;
 
   // Take the absolute differences of the present plane
-  logic [19:0] horizontal [6];
-  logic [20:0] vertical [3];
+  logic [5:0][19:0] horizontal;
+  logic [2:0][20:0] vertical;
   logic [21:0] north_distance;
   logic [21:0] south_distance;
 
@@ -115,8 +115,8 @@ module alr_direction #(
   logic                   stage1_lpd_centre;
   logic [3:0]             stage1_marker;
   logic [19:0]            stage1_centre;
-  logic [19:0]            stage1_horizontal [6];
-  logic [20:0]            stage1_vertical [3];
+  logic [5:0][19:0]       stage1_horizontal;
+  logic [2:0][20:0]       stage1_vertical;
   logic [21:0]            stage1_north;
   logic [21:0]            stage1_south;
   logic [N_DIR-1:0][19:0] stage1_missing;
@@ -186,8 +186,8 @@ module alr_direction #(
 
   // Score the down-right diagonal
   if (N_DIR > 2) begin : g_right
-    logic [19:0] right [2];
-    logic [19:0] stage1_right [2];
+    logic [1:0][19:0] right;
+    logic [1:0][19:0] stage1_right;
 
     // Pair U[k] with L[k + 1], from k = -2 when U = E and from k = -1 otherwise
     assign right[0] = 20'(distance(22'(upper_even ? upper_row[0] : upper_row[1]),
@@ -205,8 +205,8 @@ module alr_direction #(
 
   // Score the down-left diagonal
   if (N_DIR > 3) begin : g_left
-    logic [19:0] left [2];
-    logic [19:0] stage1_left [2];
+    logic [1:0][19:0] left;
+    logic [1:0][19:0] stage1_left;
 
     // Pair U[k + 1] with L[k], from k = -1 when U = E and from k = -2 otherwise
     assign left[0] = 20'(distance(22'(upper_even ? upper_row[2] : upper_row[1]),

@@ -95,7 +95,7 @@ module alr_line_store (
   end
 
   // Instantiate the ring of four line macros
-  logic [63:0] mem_rdata [4];
+  logic [3:0][63:0] mem_rdata;
 
   alr_sram_512x64 u_ram0 (
     .clk    (clk),
@@ -144,7 +144,7 @@ module alr_line_store (
   // Capture the read data beside the macros
   // The macro output keeps its word until the next read, so the capture flops load in every cycle and need
   // no enable in front of them.
-  logic [63:0] captured [4];
+  logic [3:0][63:0] captured;
 
   always_ff @(posedge clk) begin
     captured <= mem_rdata;
