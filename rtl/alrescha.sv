@@ -1,7 +1,7 @@
 // Alrescha-HDR top level
 
 module alrescha #(
-  parameter int N_DIR = 4
+  parameter int N_DIR = 3
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,
