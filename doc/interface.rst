@@ -128,7 +128,7 @@ Input stream
 ------------
 
 A line is 1920 consecutive cycles that start with a pixel that has `pix_in_sol` set (the first line of a frame has
-`pix_in_sof` and `pix_in_sol` set). The pixel of column 1919 carries `pix_in_eol`, and on the last line of a frame
+`pix_in_sof` and `pix_in_sol` set, and outside a frame `pix_in_sof` alone also starts one). The pixel of column 1919 carries `pix_in_eol`, and on the last line of a frame
 also `pix_in_eof`. `pix_in_valid` must be high in every cycle of a line. Markers are read only while
 `pix_in_valid` is high.
 
@@ -193,17 +193,21 @@ ends.
      - a frame ends on an even row or before row 3 (H odd or H < 4)
      - the output frame has H rows of 1920 pixels, but its pixel values are not specified
 
-After a frame that ended early (SOF_EARLY), the next `pix_in_sof` is accepted at most 3900 cycles after the
-`pix_in_sof` pixel that ended it.
+A few cases set more than one bit. A `pix_in_valid` low on column 1919 sets GAP and EOL_MISSING. During the four
+cycles after the last line of a frame, a `pix_in_sof` pixel sets HBLANK_SHORT and VBLANK_SHORT, and a `pix_in_sol`
+pixel sets HBLANK_SHORT and STRAY_PIXEL. A `pix_in_sof` pixel in the four cycles after any other line sets only
+HBLANK_SHORT, and the frame goes on. After a frame that ended early (SOF_EARLY), the flush rows start in the cycle of
+the `pix_in_sof` pixel that ended it, and the next `pix_in_sof` is accepted from the 3896th cycle after it.
 
 Output stream
 -------------
 
 Output row r of a frame is sent while input row r + 2 arrives, and the last two rows during the vertical blanking.
 Every output line is 1920 gapless cycles with `hdr_out_valid` high. `hdr_out_sol` marks column 0, `hdr_out_eol`
-column 1919, `hdr_out_sof` column 0 of row 0 and `hdr_out_eof` column 1919 of the last row. The pixel (r, c) of a
-line in the middle of a frame leaves the block a fixed number of cycles after input pixel (r + 2, c), which the
-Specification gives in its pipeline table. The output has as many rows as the input frame.
+column 1919, `hdr_out_sof` column 0 of row 0 and `hdr_out_eof` column 1919 of the last row. The markers and
+`hdr_out_data` are 0 while `hdr_out_valid` is low. Output pixel (r, c) is on the ports exactly 20 cycles after
+input pixel (r + 2, c + 2) was, and the last two pixels of a line and the last two rows of a frame follow at the same
+distance from the flush cycles that stand in for the missing input. The output has as many rows as the input frame.
 
 Pixel function
 --------------
@@ -447,8 +451,9 @@ run during and after a reset for the minimum length.
      - all register-domain registers, STATUS, the snapshot and a pending copy
      - the pixel domain: the frame in progress, shadows, staging, gains and tables
 
-While `rst_pix_n` is low, and until 8 `clk_pix` cycles after it rises, `hdr_out_valid` is 0 and input pixels are
-ignored without error. The first `pix_in_sof` pixel after that starts a frame. STATUS.PIX_IN_RESET is 1 from at
+While `rst_pix_n` is low, and for 8 or 9 `clk_pix` cycles after it rises (the release is synchronized, so the
+count depends on where it falls against the clock), `hdr_out_valid` is 0 and input pixels are ignored without error.
+The first `pix_in_sof` pixel from the tenth cycle on starts a frame. STATUS.PIX_IN_RESET is 1 from at
 most 3 `clk_reg` cycles after `rst_pix_n` falls until at most 3 `clk_reg` cycles after the pixel domain has left
 reset. While it is 1, table and pixel status accesses complete without effect. An access that is in flight when
 `rst_pix_n` falls ends the same way, and whether a table write in flight was written is not defined. The

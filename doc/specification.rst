@@ -77,8 +77,8 @@ Cycle counts are from the register at the input of each unit to the register at 
      - 1
      - registers the HDR stream and its markers
 
-The window needs two columns of look-ahead, so the output pixel (r, c) leaves the block a fixed number of cycles
-after input pixel (r + 2, c + 2). The last two pixels of each line are made from four internal flush columns after
+The port input register adds one cycle ahead of the input stage, so the output pixel (r, c) leaves the block
+exactly 20 cycles after input pixel (r + 2, c + 2), which the window needs as its two columns of look-ahead. The last two pixels of each line are made from four internal flush columns after
 column 1919, and the last two rows of each frame from two internal flush rows after the last line. That is why the
 Interface asks for 4 cycles of horizontal and 3900 cycles of vertical blanking: 4 + 2 x 1924 = 3852 cycles of flush,
 plus time for the pipeline to drain before the next frame's shadows load.
@@ -162,7 +162,9 @@ acknowledge flops and the reset state sent to `clk_reg` keep the asynchronous as
 synchronizers are bypassed, so the tester controls every reset.
 
 Clock gates (`alr_clock_gate`, wrapping sg13g2_slgcp_1) stop the clocks of the window, direction, fill, mismatch and
-blend registers when no pixel is in flight, which covers blanking after the flush. Their test enable is `scan_en`.
+blend registers when no pixel is in flight, which covers blanking after the flush. `u_clock_gate_window` clocks the
+window's shift registers and opens with a valid column out of normalize. `u_clock_gate_pipe` clocks the rest and
+opens while any of those stages holds a pixel, and during reset so that the synchronous reset reaches them. Their test enable is `scan_en`.
 Full scan uses eight chains, balanced within each domain and stitched by placement. The macros' BIST ports are tied
 off and A_DLY is tied high in the wrapper `alr_sram_512x64`.
 
