@@ -27,11 +27,10 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/finish.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/finish.tcl flow/scripts/picture.py
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
-	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
 
 # Hand-off views, one session a corner
 views: $(VIEW_DIR)/views.done

@@ -36,6 +36,9 @@ if {$routed} {
     puts "check_clock: extracting the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    set spef_file [file rootname $database]_check_clock_$corner.spef
+    write_spef $spef_file
+    read_spef $spef_file
 } else {
     puts "check_clock: estimating wires from placement"
     estimate_parasitics -placement

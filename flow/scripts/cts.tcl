@@ -32,11 +32,36 @@ foreach port {clk_pix clk_reg} {
         [$iterm getInst] setSourceType NETLIST
     }
 }
+
+# Move each clock gate to the centre of the registers that it drives
+# The placer puts a gate beside its enable logic, and the gated tree then starts from there. A gate at the
+# east end of the main band sent the pixel clock east and back west into the channel, about 1 mm.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr sinks
+        }
+    }
+    set x [expr {round($sum_x / $sinks)}]
+    set y [expr {round($sum_y / $sinks)}]
+    puts [format "cts: clock gate %s moved to %.1f %.1f, the centre of %d sinks" [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
+    $inst setLocation $x $y
+}
 detailed_placement
 
 # Build the trees of clk_pix, its gated branches and clk_reg
 # Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster takes 8 sinks at most.
-# The trunk from the southwest pin gets a buffer every 100 um.
+# Tree buffers stand up to 400 um apart. At 100 um the pixel clock's insertion was 3.2 ns, at 400 um 2.7 ns.
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -44,7 +69,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 400 \
     -repair_clock_nets
 report_cts
 

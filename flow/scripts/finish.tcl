@@ -36,11 +36,5 @@ exec klayout -zz -rd design_name=[[ord::get_db_block] getName] -rd in_def=$def_f
     -rd tech_file=$lyt_file -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # Draw the routed layout
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 900 $::env(PICTURE)
+exec klayout -zz -rd gds=$gds_file -rd lyp=$platform_dir/sg13g2.lyp -rd png=$::env(PICTURE) \
+    -r [file dirname [info script]]/picture.py >@ stdout 2>@ stderr

@@ -85,6 +85,8 @@ write_def [file rootname $::env(OUT_DB)].def
 # Report timing on the extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $report_dir/route.spef
+read_spef $report_dir/route.spef
 foreach corner {slow fast} {
     puts [format "route: extracted %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
