@@ -31,16 +31,25 @@ foreach corner {slow fast} {
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 
-# Repair slew and capacitance, then hold, on the global routes
-# Setup reads pessimistic here and recovers once extracted, so only true misses are repaired.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# Route the repaired placement globally again
-# The whole route takes seconds here, and the incremental one overflowed where the full one did not.
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+# Repair on the global routes in two rounds
+# The repaired placement is routed afresh, which moves other wires too, so the second round repairs what the
+# new routes broke. Setup reads pessimistic here and recovers once extracted, so only true misses are
+# repaired. Slew, capacitance and hold keep margins for the change to detailed routes, which cost up to 0.1 ns
+# of hold at the macros' data pins.
+set route_hold_margin [expr {$hold_margin + 0.15}]
+foreach round {1 2} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair_$round.rpt -verbose
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        puts [format "route: round %d %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $round $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+}
 
 # Protect the gates against antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -68,7 +77,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -v
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     puts "route: antenna round $round"
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
     global_connect
     detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
