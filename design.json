@@ -30,9 +30,22 @@
     "top": "alrescha_tb",
     "files": ["model/alr_model_pkg.sv", "tb/alrescha_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=table +seed=3",
+      "+test=resets_pix +seed=4",
+      "+test=resets_reg +seed=5",
+      "+test=resets_sweep +seed=6",
+      "+test=clock_stop +seed=7",
+      "+test=edges +seed=8",
+      "+test=errors +seed=9",
+      "+test=config +seed=10",
+      "+test=extremes +seed=11",
+      "+test=loop +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/alr_model_pkg.sv",
