@@ -16,7 +16,7 @@ module alr_pixel_out (
 );
 
   // Register the output port
-  // Markers are cleared outside valid pixels, so hdr_out_eof alone marks the sent frame.
+  // Markers and data are cleared outside valid pixels, so hdr_out_eof alone marks the sent frame.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       hdr_out_valid <= 1'b0;
@@ -31,7 +31,7 @@ module alr_pixel_out (
       hdr_out_sol   <= in_valid && in_marker[2];
       hdr_out_eol   <= in_valid && in_marker[1];
       hdr_out_eof   <= in_valid && in_marker[0];
-      hdr_out_data  <= in_hdr;
+      hdr_out_data  <= in_valid ? in_hdr : 20'd0;
     end
   end
 

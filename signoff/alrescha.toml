@@ -2,9 +2,36 @@ include = "signoff/alrescha.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/1_synth.v"
+synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/alrescha_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/alrescha_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped before the power grid and stitched after global placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through alr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset directly"
+
