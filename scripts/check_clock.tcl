@@ -33,9 +33,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    puts "check_clock: extracting the routed wires"
+    puts "check_clock: extracting the routed wires at the corner's end of the RC spread"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    set rc_factor [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
     set spef_file [file rootname $database]_check_clock_$corner.spef
     write_spef $spef_file
     read_spef $spef_file
