@@ -78,9 +78,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -
 # Hold between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
 
-# Asynchronous resets
-# With the synchronizers bypassed, both reset pins reach their flops directly and stay asserted or released
-# for whole shift sequences under tester control. The bound covers assertion across the die.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_pix_n rst_reg_n}]
-# A reset pin has no edge to hold against
-set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n}]
+# Resets
+# With the synchronizers bypassed, the tester drives both reset pins straight to their flops and changes them only
+# between shift sequences, so they are timed as tester inputs of their own clocks.
+set_input_delay {*}$pix_outside -max [expr {0.50 * $pix_period}] [get_ports rst_pix_n]
+set_input_delay {*}$pix_outside -min 0.0 [get_ports rst_pix_n]
+set_input_delay {*}$reg_outside -max [expr {0.45 * $reg_period}] [get_ports rst_reg_n]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports rst_reg_n]
