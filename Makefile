@@ -17,7 +17,7 @@ export ALR_RTL
 SETTINGS := flow/scripts/settings.tcl
 SDC := flow/constraints/alrescha_func.sdc flow/constraints/alrescha_shift.sdc
 
-.PHONY: all synth floorplan scan pdn place place-report check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place place-report check-floorplan test-check-floorplan check-constraints ci clean-flow FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. Each stamp holds the hashes, and the stamp
@@ -82,6 +82,14 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 test-check-floorplan: $(FLOW_DIR)/place.odb
 	tests/check_floorplan_bad.sh $(FLOW_DIR)
+
+# Constraints, placement legality and supplies of the placed design
+check-constraints: $(FLOW_DIR)/place.odb
+	IN_DB=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_constraints.tcl
+
+# Test command of the continuous integration
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

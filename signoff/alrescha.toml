@@ -35,3 +35,46 @@ from = ["rst_pix_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every reset directly"
 
+
+# Ports that the specification gives no budget: the scan ports in functional mode, and every port in scan shift,
+# where the tester drives and samples them against the 25 MHz shift clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Clock, reset and test control pins are driven like every other port
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10

@@ -7,13 +7,14 @@ set pix_period 40.0
 set reg_period 40.0
 
 # Pixel clock
+# Setup uncertainty is 3% of the period, rounded up to the picosecond so that it never falls below it.
 create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
-set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks clk_pix]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $pix_period) / 1000.0}] [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 
 # Register clock
 create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
-set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks clk_reg]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $reg_period) / 1000.0}] [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
 
 # Test controls

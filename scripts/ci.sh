@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+#
+# Runs the function checks of signoff, the flow through placement, the early sign-off on the placed database and
+# the project's own checks, and ends with a count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== ci: $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== ci: $name FAILED"
+  fi
+}
+
+# Check that a signoff run ended with an allowed verdict
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/alrescha.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$out.log"
+}
+
+mkdir -p build/ci
+netlist=build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v
+kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
+export LIBERTY="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step place make place
+step constraints make check-constraints
+step test-constraints tests/check_constraints_bad.sh build/flow/place.odb
+step early signoff_step build/ci/early --early build/flow/place.odb
+step floorplan make check-floorplan
+step test-floorplan make test-check-floorplan
+step macro-reset env NETLIST=$netlist sta -no_splash -exit scripts/check_macro_reset.tcl
+step test-macro-reset tests/check_macro_reset_bad.sh $netlist
+step reset-x scripts/check_reset_x.sh $netlist
+step test-reset-x tests/check_reset_x_bad.sh $netlist
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
