@@ -96,3 +96,18 @@ clean-flow:
 
 FORCE:
 include flow/backend.mk
+include flow/checks.mk
+
+# Full sign-off from the sources: every stage to GDS, the views, signoff in full and the project's own checks.
+# signoff's figures are recorded only by hand, with RECORD=--record.
+.PHONY: signoff
+SIGNOFF_OUT := build/signoff/alrescha
+FINAL_NETLIST := $(SIGNOFF_OUT)/layout/final.v
+KIT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+signoff: gds views
+	status=0; \
+	signoff run signoff/alrescha.toml $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory check-clock check-floorplan check-scan test-check-scan || status=1; \
+	NETLIST=$(FINAL_NETLIST) LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
+	scripts/check_reset_x.sh $(FINAL_NETLIST) || status=1; \
+	exit $$status

@@ -46,6 +46,8 @@ step test-constraints tests/check_constraints_bad.sh build/flow/place.odb
 step early signoff_step build/ci/early --early build/flow/place.odb
 step floorplan make check-floorplan
 step test-floorplan make test-check-floorplan
+step scan scripts/check_scan_shift.sh build/flow/place.odb
+step test-scan tests/check_scan_shift_bad.sh build/flow/place.odb
 step macro-reset env NETLIST=$netlist sta -no_splash -exit scripts/check_macro_reset.tcl
 step test-macro-reset tests/check_macro_reset_bad.sh $netlist
 step reset-x scripts/check_reset_x.sh $netlist
