@@ -31,25 +31,32 @@ foreach corner {slow fast} {
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 
-# Repair on the global routes in two rounds
-# The repaired placement is routed afresh, which moves other wires too, so the second round repairs what the
-# new routes broke. Setup reads pessimistic here and recovers once extracted, so only true misses are
-# repaired. Slew, capacitance and hold keep margins for the change to detailed routes, which cost up to 0.1 ns
-# of hold at the macros' data pins.
+# Repair on the global routes, then route afresh
+# Setup reads pessimistic here and recovers once extracted, so only true misses are repaired. Slew,
+# capacitance and hold keep margins for the change to detailed routes, which moved hold at the macros' data
+# pins by up to 0.1 ns.
 set route_hold_margin [expr {$hold_margin + 0.15}]
-foreach round {1 2} {
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin $route_hold_margin
-    detailed_placement
-    global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair_$round.rpt -verbose
-    estimate_parasitics -global_routing
-    foreach corner {slow fast} {
-        puts [format "route: round %d %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $round $corner \
-            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-    }
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts [format "route: first repair %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
+
+# Repair again on the fresh routes, and reroute only what changed
+# The fresh route moves wires that the first repair never saw, up to 0.17 ns of hold at the macros' pins.
+# Rerouting everything again would move them once more.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
 
 # Protect the gates against antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
