@@ -59,8 +59,7 @@ The clock check on the extracted layout::
 
 Global routing ended without overflow, at 20.7% of the resources after the repairs. The first detailed route
 left 15 nets over the antenna limit. One round put 26 diodes in, and the second detailed route ended with no
-router violation and no antenna violation. The
-layout has 1,793,111 um of signal wire and 240,487 vias, and the cell area is 1,466,587 um2 (58% of the core).
+router violation and no antenna violation. The layout has 1,793,111 um of signal wire and 240,487 vias, and the cell area is 1,466,587 um2 (58% of the core).
 
 What failed
 -----------
