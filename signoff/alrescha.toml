@@ -9,6 +9,10 @@ gds = "build/flow/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The extra rules take over an hour on this die; they run at a release
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/alrescha_func.sdc"]
