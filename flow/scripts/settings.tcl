@@ -24,7 +24,8 @@ set die_margin_x 18.24
 set west_gap 50.0
 set spine_gap 50.0
 set channel_height 200.0
-set macro_halo 2.0
+# Rows stop 4 um from the macros: at 2 um the p-well between a macro's n-well and a cell's broke NW.b1 (1.8 um).
+set macro_halo 4.0
 set pin_edge_keepout 8.0
 
 # Macro plan: column, row and orientation of each instance. R0 has the pins on the south edge, MX on the north.
