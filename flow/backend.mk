@@ -14,20 +14,26 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
 	IN_DB=$(FLOW_DIR)/place.odb OUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
 
-# Routing
+# Routing and repair on the extracted wires
 route: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.stamp FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/cts.stamp flow/scripts/route.tcl
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
 	IN_DB=$(FLOW_DIR)/4_cts.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/post_route.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/post_route.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/post_route.stamp | $(FLOW_DIR)/5_route.odb
+	IN_DB=$(FLOW_DIR)/5_route.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/post_route.tcl 2>&1 | tee $(FLOW_DIR)/post_route.log
 
 # Layout stream and picture
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/finish.tcl flow/scripts/picture.py
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/post_route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/finish.tcl flow/scripts/picture.py
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
 	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
@@ -35,8 +41,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
 # Hand-off views, one session a corner
 views: $(VIEW_DIR)/views.done
 
-$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/views.tcl
+$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/post_route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/views.tcl
 
 $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/6_final.gds
 	rm -f $@
