@@ -224,7 +224,8 @@ The six macros cover 6 x 784.48 x 191.34 um = 0.901 mm2. The core is sized for 5
 standard cells and macros counted together over the core, from the cell area of the first synthesis, and has a
 1.6 to 1 aspect ratio with its long side east-west. With about 0.5 mm2 of cells this is 1.40 mm2 / 0.53 = 2.65 mm2,
 a core of about 2.06 x 1.29 mm. The floorplan script computes the outline from the synthesized area, so these
-figures move with the netlist.
+figures move with the netlist. The netlist of the frozen RTL gives a core of 2007.84 x 1254.96 um (2.52 mm2) at
+52.9%, in a die of 2044.32 x 1277.64 um.
 
 Channel and gaps
 ~~~~~~~~~~~~~~~~
@@ -234,7 +235,8 @@ an east strip of about 390 um on a 2.06 mm core. The sandwich is 2 x 191.34 um o
 channel holds about 1,200 flops of read capture, window and pipeline and the direction logic, of the order of
 0.15 mm2 of cells, which fits a 200 um channel (0.33 mm2) at about 50% local density. The spine carries 32 ratio
 bits north, about 40 fill output bits south and the clock trunk. On the two vertical routing layers (Metal2 and
-Metal4, 0.48 um pitch) a 50 um gap has about 200 tracks, so it is used to less than half. The channel height and the
+Metal4, 0.48 um pitch) a 50 um gap has about 200 tracks, so it is used to less than half. Rows stop 4 um short of
+every macro, because a narrower p-well between a macro's n-well and a cell's breaks the kit's rule NW.b1. The channel height and the
 gaps are set from the first placement's congestion map.
 
 Clock budget
