@@ -183,6 +183,32 @@ foreach name [dict keys $macro_inputs] {
 }
 puts "post_route: buffered [dict size $drivers] drivers and [dict size $macro_inputs] macro inputs"
 
+# Give registers on a branch of a clock tree their own buffer
+# The tree builder hung a few registers on branch nets that also drive three or more buf_16 inputs, and their
+# clock pins then see the slow edge of that heavy net (169 ps against 150 at the typical corner).
+set branch_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffers
+        } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers < 3} continue
+    foreach iterm $registers {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        buffer_at $iterm [get_nets -of_objects $pin] $pin
+        incr branch_registers
+    }
+}
+puts "post_route: buffered $branch_registers registers on clock tree branches"
+
 # Repair on the extracted wires
 # Only the nets that change lose their extracted parasitics, so the margins cover the detailed routes
 # that those few nets will take. Hold buffers must leave 0.2 ns of setup slack.
