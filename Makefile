@@ -107,7 +107,8 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 signoff: gds views
 	status=0; \
 	signoff run signoff/alrescha.toml $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory check-clock check-floorplan check-scan test-check-scan || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-scan test-check-scan || status=1; \
 	NETLIST=$(FINAL_NETLIST) LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(FINAL_NETLIST) || status=1; \
 	exit $$status
