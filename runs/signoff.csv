@@ -1,0 +1,17 @@
+name,figure,value
+alrescha,bench_pixels_per_kcycle,1000
+alrescha,bench_workload_end_ns,1.26455e+06
+alrescha,bench_workload_start_ns,561649
+alrescha,cell_area_um2,564574
+alrescha,core_area_um2,2.51976e+06
+alrescha,die_area_um2,2.61191e+06
+alrescha,excepted_endpoints,648
+alrescha,exceptions,14
+alrescha,hold_slack_ns,0.071528
+alrescha,max_delays_ns,8
+alrescha,period_ns,9.0909
+alrescha,power_mw,31.3026
+alrescha,setup_slack_ns,0.273313
+alrescha,synth_cells,37423
+alrescha,timed_endpoints,14916
+alrescha,wire_length_um,1.7931e+06
