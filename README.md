@@ -7,39 +7,38 @@ blends both into a 20-bit linear stream at one pixel per cycle. It is one flat b
 about 30,000 standard cells and six RM_IHPSG13_1P_512x64_c2_bm_bist macros: four line stores and two calibration
 tables.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 The user documentation is in `doc/`: the specification (`doc/specification.rst`), the interface at the ports and
 registers (`doc/interface.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `alrescha` is one flat level, so its own timing is the flat
-timing.
-
-Figures below come from the sign-off run `runs/signoff-1.rst`, on a layout rebuilt from commit 2f22572 (the
-frozen RTL), unless the last column names another run.
+Figures come from `runs/signoff-3.rst`: the layout built by `make signoff` from commit 3252ca3 and signed off
+again at commit f66bf4e (which changed only records), unless the last column names another run. `alrescha` is one
+flat level, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the macro.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock, base revision | 110 MHz, setup at 1.08 V 125 C with 5% OCV and 3% uncertainty | +0.310 ns of setup slack | signoff-1 |
-| Hold | at the slow and fast corners, 50 ps uncertainty | +0.020 ns (fast), +0.271 ns (slow) | signoff-1 |
-| Register clock | 24 MHz | met, in the slack above | signoff-1 |
-| Scan shift | 25 MHz | +5.386 ns setup, +0.020 ns hold | signoff-1 |
+| Sign-off | SIGNOFF PASS and the project's own checks | VERDICT | signoff-3 |
+| Pixel clock, base revision | 110 MHz, setup at 1.08 V 125 C with 5% OCV and 3% uncertainty | +0.273 ns of setup slack | signoff-3 |
+| Hold | at the slow and fast corners, 50 ps uncertainty | +0.072 ns (fast), +0.299 ns (slow) | signoff-3 |
+| Register clock | 24 MHz | met, in the slack above | signoff-3 |
+| Scan shift | 25 MHz | +5.657 ns setup, +0.072 ns hold | signoff-3 |
 | Pixel clock after ECO | 115 MHz, at most 4% of cells touched | not started | |
-| Setup margin for the ECO | about 0.4 ns | 0.310 ns | signoff-1 |
+| Setup margin left for the ECO | about 0.4 ns | 0.273 ns at sign-off; the mismatch loop has +0.380 ns at the 115 MHz period after placement | signoff-3, placement-2 |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles on every line | bench run `workload` |
-| Size | about 30,000 cells, N_DIR nearest it | 29,900 cells at N_DIR = 3 | synthesis-1, signoff-1 |
+| Size | about 30,000 cells, N_DIR nearest it | 29,900 cells at N_DIR = 3 | synthesis-1, signoff-3 |
 | Macros | six 512x64 | six RM_IHPSG13_1P_512x64_c2_bm_bist | |
-| Outline | 1.6 to 1, long side east-west | core 2007.84 x 1254.96 um (1.600) | floorplan of signoff-1 |
-| Utilization at floorplan | 53% | 52.9% (58.2% after routing) | floorplan of signoff-1 |
-| `clk_pix` insertion delay | 2.7 ns | 2.162 ns (slow), 0.961 ns (fast) | route-4, `make check-clock` |
-| `clk_pix` skew | 0.6 ns | 0.550 ns (slow), 0.275 ns (fast) | route-4, `make check-clock` |
-| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5; grid on Metal1, Metal5, TopMetal1 | signoff-1 |
-| Static IR drop | 3% per rail | 0.067% (0.8 mV) | signoff-1 |
-| Power | | 32.36 mW on the workload at 110 MHz | signoff-1 |
-| DRC, LVS | no marker, clean | DRC: 4 NW.b1 markers (fixed in the scripts, not yet rerun); LVS clean | signoff-1 |
-| Verification | bench, 90% coverage, mutants | 12 runs pass; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | signoff-1 |
+| Outline | 1.6 to 1, long side east-west | core 2007.84 x 1254.96 um (1.600) | placement-2 |
+| Utilization at floorplan | 53% | 52.9% (58.1% after routing) | placement-2, signoff-3 |
+| `clk_pix` insertion delay | 2.7 ns | CLOCK_SLOW | `make check-clock` in signoff-3 |
+| `clk_pix` skew | 0.6 ns | SKEW_SLOW | `make check-clock` in signoff-3 |
+| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5; grid on Metal1, Metal5 and TopMetal1 | signoff-3 |
+| Static IR drop | 3% per rail | 0.050% (0.6 mV), fed over the block's TopMetal1 pins | signoff-3 |
+| Power | | 31.30 mW on the workload at 110 MHz, 12.07 mW of it in the clocks | signoff-3 |
+| DRC, LVS | no marker | DRC clean (main rules; IHP's extra rules are left to the release run), LVS clean | signoff-3 |
+| Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | signoff-3 |
 
 ## Required tools
 
@@ -75,26 +74,34 @@ A stage reruns when the content of its inputs changes. `build/` may be a link to
 ## Closed and open
 
 The RTL is frozen at commit 2f22572. After it, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message and in `runs/`.
+test, written in its commit message and in `runs/`. None has been made.
 
 Closed:
 
-- Specification, interface, review table (`doc/`), reference model and the self-checking testbench; the bench, coverage
-  and mutants checks of `signoff` pass, and run in CI.
-- Synthesis, floorplan, scan, grid, placement, clock tree, routing and GDS from the project's own scripts; the design
-  has been taken through `signoff` in full (`runs/signoff-1.rst`), with slack in both modes at every corner, clocks,
-  gate-level simulation, equivalence, structure, routing, antennas, grid, power, IR drop and LVS passing.
+- Specification, interface and review table (`doc/`), the reference model and the self-checking testbench. The
+  bench, coverage and mutants checks of `signoff` pass and run in CI.
+- Synthesis, floorplan, scan, grid, placement, clock tree, routing, repair after routing, GDS and hand-off views
+  from the project's own scripts, and `signoff` in full in both modes at the slow, typical and fast corners
+  (`runs/signoff-3.rst`).
 - The project's own checks: floorplan and scan targets, constraints of the placed design, insertion delay and skew,
   scan shift through all eight chains, the four-state reset check and the macro fan-in reset check, each seen to fail
   on a bad input.
 
-Open (each listed in `signoff/pending` with its figure while it fails):
+Open:
 
-- The design is not signed off. `signoff` electrical fails on 18 slew and 14 capacitance pins after routing.
-- DRC had four NW.b1 markers beside the inner macros; the rows are now cut farther from the macros, and the layout
-  has not yet been signed off again.
-- runs/signoff.csv is not recorded yet.
-- The setup margin for the 115 MHz ECO is 0.31 ns, short of the planned 0.4 ns, and the ECO has not started.
-- The clock trunk reaches the channel through the spine but not through the west gap (R9 of the review); insertion
-  and skew meet their targets all the same.
-- Power and IR drop use the kit's typical SRAM view; timing rests on the kit's Liberty views of the macro.
+- The 115 MHz timing ECO has not started. Setup slack at sign-off is +0.273 ns, short of the 0.4 ns margin that the
+  plan meant to leave for it.
+- The clock trunk reaches the channel through the spine, not through the west gap that review finding R9 planned;
+  insertion delay and skew meet their targets all the same.
+- Global placement puts most of the window, direction and fill logic in the main band rather than in the channel;
+  the read buses leave the channel through the gaps, and timing and routing close with it.
+- IHP's extra DRC rules and the density rules were not run; the first full run with the extra rules (sign-off 1)
+  found no marker of them.
+- The IR drop is static and feeds each supply over all of the block's TopMetal1 pins; the die's real feed points are
+  not known here.
+- The macro's fast Liberty view is at -55 C, the kit's nearest to the cells' -40 C corner.
+- Two mutants survive (a clock gate forced open, and a valid flag reset to 1 that no port can show); the reasons are
+  in `runs/mutants-1.rst`.
+- The bench leaves out a 1280-row frame (EOF_MISSING runs only with `+eof_missing`), the outcome of a table write to
+  a word in use during a frame, and scan capture. The scan shift check gives every flop output 1 ns of delay in
+  Icarus, so it shows connectivity, not shift timing, which static timing covers.
