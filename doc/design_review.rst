@@ -74,7 +74,8 @@ record that covers the row. Bench runs are the `+test=` names of the top-level t
        ran 4.2 mm round the east end, giving 2.74 to 3.08 ns of insertion against 2.7 ns.
      - high
      - Gaps at the west core edge and between the two macros of each row.
-     - floorplan check script; clock-tree run's insertion delay and skew
+     - floorplan check script (gaps free of macros); ``make check-clock`` on the routed layout (insertion and skew
+       within target, with the trunk entering the channel through the spine only)
    * - S1
      - `rst_pix_n` falling alone within picoseconds of a `clk_pix` edge that reads or writes a calibration macro
        cleared the column counter and macro enables asynchronously, inside the macro's setup and hold window. A
@@ -84,8 +85,8 @@ record that covers the row. Bench runs are the `+test=` names of the top-level t
      - Every flop in the fan-in of a macro pin has a synchronous reset from a synchronizer, so its assertion is in
        step with `clk_pix`, and the enables drop in the first reset cycle. Only output registers, crossing handshake
        flops and the reset state keep the asynchronous assertion.
-     - structural script on the synthesized netlist (no asynchronously reset flop in a macro pin's fan-in); bench run
-       `resets_pix` (tables read back after pixel resets at varied phases)
+     - ``scripts/check_macro_reset.tcl`` on the synthesized and final netlists (no asynchronously reset flop in a
+       macro pin's fan-in); bench run `resets_pix` (tables read back after pixel resets at varied phases)
    * - S2
      - In the present plane no same-color pair lies off the horizontal, so vertical and diagonal gradients compared
        red with green or blue. A vertical edge (R 1000 to 1400, G 4000, B 2500) chose horizontal (400 against 3000

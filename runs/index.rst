@@ -73,3 +73,48 @@ router's own markers unless the row says KLayout.
      - 0
      - 0
      - 1,466,587 um2
+   * - placement-2
+     - deab719 (N_DIR 3)
+     - detailed placement
+     - +0.384 ns
+     - 0
+     - -0.508 ns (ideal clocks)
+     - 0 (estimate)
+     -
+     -
+   * - signoff-1
+     - 2f22572
+     - sign-off
+     - +0.310 ns
+     - 0
+     - +0.020 ns
+     - 0
+     - 4 (KLayout, NW.b1)
+     - 564,649 um2
+   * - route-5
+     - 2f22572 and route-4
+     - repair after routing
+     - +0.305 ns and +0.191 ns
+     - 0
+     - +0.067 ns and +0.045 ns
+     - 0
+     - 0
+     - 565,465 um2
+   * - signoff-2
+     - deab719 layout, acf9375 scripts
+     - sign-off
+     - +0.273 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 564,335 um2
+   * - signoff-3
+     - deab719 layout, 3252ca3 repair
+     - sign-off
+     - +0.273 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 564,574 um2
