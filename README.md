@@ -15,12 +15,13 @@ registers (`doc/interface.rst`) and the design review table (`doc/design_review.
 ## Targets and results
 
 Figures come from `runs/signoff-3.rst`: the layout built by `make signoff` from commit 3252ca3 and signed off
-again at commit f66bf4e (which changed only records), unless the last column names another run. `alrescha` is one
+again at commit f66bf4e, which changed only records, unless the last column names another run. The 110 MHz base
+revision is signed off there. `alrescha` is one
 flat level, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the macro.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS and the project's own checks | VERDICT | signoff-3 |
+| Sign-off | SIGNOFF PASS and the project's own checks | SIGNOFF PASS (30 checks), and every own check passes | signoff-3 |
 | Pixel clock, base revision | 110 MHz, setup at 1.08 V 125 C with 5% OCV and 3% uncertainty | +0.273 ns of setup slack | signoff-3 |
 | Hold | at the slow and fast corners, 50 ps uncertainty | +0.072 ns (fast), +0.299 ns (slow) | signoff-3 |
 | Register clock | 24 MHz | met, in the slack above | signoff-3 |
@@ -32,8 +33,8 @@ flat level, so its own timing is the flat timing. SRAM figures rest on the kit's
 | Macros | six 512x64 | six RM_IHPSG13_1P_512x64_c2_bm_bist | |
 | Outline | 1.6 to 1, long side east-west | core 2007.84 x 1254.96 um (1.600) | placement-2 |
 | Utilization at floorplan | 53% | 52.9% (58.1% after routing) | placement-2, signoff-3 |
-| `clk_pix` insertion delay | 2.7 ns | CLOCK_SLOW | `make check-clock` in signoff-3 |
-| `clk_pix` skew | 0.6 ns | SKEW_SLOW | `make check-clock` in signoff-3 |
+| `clk_pix` insertion delay | 2.7 ns | 2.132 ns (slow), 0.949 ns (fast) | `make check-clock` in signoff-3 |
+| `clk_pix` skew | 0.6 ns | 0.438 ns (slow), 0.224 ns (fast) | `make check-clock` in signoff-3 |
 | Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5; grid on Metal1, Metal5 and TopMetal1 | signoff-3 |
 | Static IR drop | 3% per rail | 0.050% (0.6 mV), fed over the block's TopMetal1 pins | signoff-3 |
 | Power | | 31.30 mW on the workload at 110 MHz, 12.07 mW of it in the clocks | signoff-3 |
@@ -89,7 +90,7 @@ Closed:
 
 Open:
 
-- The 115 MHz timing ECO has not started. Setup slack at sign-off is +0.273 ns, short of the 0.4 ns margin that the
+- The 115 MHz timing ECO has not started, so the 115 MHz revision is not signed off. Setup slack at sign-off is +0.273 ns, short of the 0.4 ns margin that the
   plan meant to leave for it.
 - The clock trunk reaches the channel through the spine, not through the west gap that review finding R9 planned;
   insertion delay and skew meet their targets all the same.
