@@ -4,7 +4,7 @@ Sign-off 2
 ``make signoff RECORD=--record`` on commit acf9375, in a clean worktree whose placement and clock tree came from
 commit deab719 (rows cut 4 um from the macros) and whose routing came from the same ``route.tcl``; the stamps
 reran only the new repair after routing, the stream, the views, ``signoff`` in full (without IHP's extra DRC
-rules) and the project's own checks. ``signoff`` took 13 minutes. There is no ../shared/lock beside the worktree, so
+rules) and the project's own checks. ``signoff`` took 13 minutes. The worktree had no locked limits beside it, so
 lock read N/A there; CI runs it.
 
 Verdict::
