@@ -87,6 +87,27 @@ test-check-floorplan: $(FLOW_DIR)/place.odb
 check-constraints: $(FLOW_DIR)/place.odb
 	IN_DB=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_constraints.tcl
 
+# Clock gates idle in blanking, and the line store passes no stray column after a reset
+.PHONY: check-clock-gate test-check-clock-gate bench-extra test-bench-table-write
+check-clock-gate:
+	scripts/check_clock_gate.sh
+
+test-check-clock-gate:
+	tests/check_clock_gate_bad.sh
+
+# Bench runs outside the sign-off set: the full-size EOF_MISSING frame
+bench-extra:
+	scripts/run_bench_extra.sh
+
+# The bench must fail on table writes that a frame in flight never takes
+test-bench-table-write:
+	tests/bench_table_write_bad.sh
+
+# Supply feed points of the IR-drop analysis, from the routed layout
+.PHONY: feed-points
+feed-points: $(FLOW_DIR)/6_final.odb
+	FEED_DATABASE=$< FEED_OUTPUT=signoff/alrescha_feed.toml $(OPENROAD) scripts/feed_points.tcl
+
 # Test command of the continuous integration
 ci:
 	scripts/ci.sh

@@ -40,6 +40,10 @@ kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 export LIBERTY="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
 
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step clock-gate make check-clock-gate
+step test-clock-gate make test-check-clock-gate
+step bench-extra make bench-extra
+step test-bench-table-write make test-bench-table-write
 step place make place
 step constraints make check-constraints
 step test-constraints tests/check_constraints_bad.sh build/flow/place.odb

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Clock gate check in Icarus
+#
+# Usage: scripts/check_clock_gate.sh [RTL_DIR [WORK_DIR]]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "check_clock_gate: $*"
+  echo "check_clock_gate: FAIL"
+  exit 1
+}
+
+rtl_dir=${1:-rtl}
+work=${2:-build/benchgaps/clock_gate}
+[ -d "$rtl_dir" ] || fail "no RTL folder $rtl_dir"
+for tool in python3 iverilog vvp timeout; do
+  command -v $tool >/dev/null || fail "$tool missing"
+done
+kit=${FLOW_HOME:-}/platforms/ihp-sg13g2/verilog
+sram_core=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+for model in "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core"; do
+  [ -s "$model" ] || fail "no model $model"
+done
+mkdir -p "$work"
+
+# Take the RTL files in the order of design.json from the given folder
+files=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f)) for f in json.load(open('design.json'))['files']))" "$rtl_dir") \
+  || fail "cannot read the file list of design.json"
+for file in $files; do
+  [ -s "$file" ] || fail "no RTL file $file"
+done
+
+# Compile the testbench with the kit's models
+echo "check_clock_gate: compiling the RTL of $rtl_dir"
+rm -f "$work/clock_gate.vvp"
+iverilog -g2012 -DFUNCTIONAL -o "$work/clock_gate.vvp" -s clock_gate_tb tests/clock_gate/clock_gate_tb.sv $files \
+  "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core" > "$work/compile.log" 2>&1 \
+  || { grep -v "sorry:" "$work/compile.log" | head -20; fail "compile"; }
+
+# Simulate and read the verdict
+echo "check_clock_gate: simulating"
+timeout 600 vvp -n "$work/clock_gate.vvp" 2>&1 | tee "$work/sim.log" | grep --line-buffered "^clock_gate:"
+status=${PIPESTATUS[0]}
+[ $status -eq 0 ] || fail "simulator exit status $status"
+grep -q "^clock_gate: .*FAIL" "$work/sim.log" && fail "the testbench found errors"
+[ "$(grep "^clock_gate:" "$work/sim.log" | tail -1)" = "clock_gate: PASS" ] || fail "no verdict from the testbench"
+echo "check_clock_gate: PASS"
