@@ -118,18 +118,36 @@ clean-flow:
 FORCE:
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 
-# Full sign-off from the sources: every stage to GDS, the views, signoff in full and the project's own checks.
+# Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
+# ECO rounds to 115 MHz on the base's routed database, and signoff and the own checks again at that level.
 # signoff's figures are recorded only by hand, with RECORD=--record.
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
-FINAL_NETLIST := $(SIGNOFF_OUT)/layout/final.v
+ECO_SIGNOFF_OUT := build/signoff/alrescha_eco115
 KIT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-signoff: gds views
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds views
 	status=0; \
 	signoff run signoff/alrescha.toml $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-scan test-check-scan || status=1; \
-	NETLIST=$(FINAL_NETLIST) LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
-	scripts/check_reset_x.sh $(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-scan test-check-scan check-clock-gate || status=1; \
+	NETLIST=$(SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
+	scripts/check_reset_x.sh $(SIGNOFF_OUT)/layout/final.v || status=1; \
+	exit $$status
+
+signoff-eco: eco eco-views
+	status=0; \
+	signoff run signoff/alrescha_eco115.toml $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory check-frozen-cells test-check-frozen-cells || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
+	scripts/check_reset_x.sh $(ECO_SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status

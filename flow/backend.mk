@@ -1,6 +1,6 @@
 # Alrescha-HDR clock tree, routing and hand-off
 
-VIEW_DIR := build/views
+VIEW_DIR := build/views/base
 CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 
 .PHONY: cts route gds views check-clock test-check-clock
@@ -41,15 +41,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
 # Hand-off views, one session a corner
 views: $(VIEW_DIR)/views.done
 
-$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/post_route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/views.tcl
+$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/gds.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/gds.stamp flow/scripts/views.tcl
 
-$(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/6_final.gds
+$(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp | $(FLOW_DIR)/6_final.gds
 	rm -f $@
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$$corner.log || exit 1; \
 	done
+	VIEW_CORNER=slow VIEW_MODE=shift IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEW_DIR)/views_shift.log
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/alrescha.gds
 	touch $@
 

@@ -1,4 +1,4 @@
-# Alrescha-HDR scan checks
+# Alrescha-HDR scan and ECO checks
 
 SCAN_DB ?= $(FLOW_DIR)/6_final.odb
 
@@ -11,3 +11,19 @@ check-scan: $(SCAN_DB)
 # The scan check must fail on a cut chain and on a flop held in reset
 test-check-scan: $(SCAN_DB)
 	tests/check_scan_shift_bad.sh $(SCAN_DB)
+
+# Frozen macros and sequential cells of the timing ECO
+# Neither database is a prerequisite, so that a check never starts a rebuild of the start that it compares with.
+FROZEN_START_DB ?= $(FLOW_DIR)/6_final.odb
+FROZEN_DB ?= build/eco/final/6_final.odb
+
+.PHONY: check-frozen-cells test-check-frozen-cells
+
+# Hold every macro and sequential cell of the revision to the start
+check-frozen-cells:
+	START_DB=$(FROZEN_START_DB) REVISION_DB=$(FROZEN_DB) \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/check_frozen_cells.tcl
+
+# The frozen cell check must fail on a moved, a resized, a removed and an added flop
+test-check-frozen-cells:
+	tests/check_frozen_cells_bad.sh $(FROZEN_START_DB)

@@ -27,9 +27,10 @@ step() {
 
 # Check that a signoff run ended with an allowed verdict
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/alrescha.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" 2>&1 | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$out.log"
 }
@@ -39,7 +40,7 @@ netlist=build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v
 kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 export LIBERTY="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
 
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/alrescha.toml build/ci/function --only lock,design,bench,coverage,mutants
 step clock-gate make check-clock-gate
 step test-clock-gate make test-check-clock-gate
 step bench-extra make bench-extra
@@ -47,7 +48,9 @@ step test-bench-table-write make test-bench-table-write
 step place make place
 step constraints make check-constraints
 step test-constraints tests/check_constraints_bad.sh build/flow/place.odb
-step early signoff_step build/ci/early --early build/flow/place.odb
+step early signoff_step signoff/alrescha.toml build/ci/early --early build/flow/place.odb
+step early-eco115 signoff_step signoff/alrescha_eco115.toml build/ci/early_eco115 --early build/flow/place.odb
+step test-frozen-cells tests/check_frozen_cells_bad.sh build/flow/place.odb
 step floorplan make check-floorplan
 step test-floorplan make test-check-floorplan
 step scan scripts/check_scan_shift.sh build/flow/place.odb

@@ -3,7 +3,15 @@
 source [file dirname [info script]]/settings.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
+set view_sdc $func_sdc
+if {[info exists ::env(VIEW_SDC)]} {
+    set view_sdc $::env(VIEW_SDC)
+}
 file mkdir $view_dir
+
+# Add the typical corner, which the flow itself does not use
+dict set corner_libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                              $platform_dir/lib/${macro_master}_typ_1p20V_25C.lib]
 
 # Load the routed design at one corner
 # Each corner gets a session of its own. With both loaded, the fast model takes the slow clock-to-output.
@@ -15,12 +23,20 @@ read_db $::env(IN_DB)
 set block_name [[ord::get_db_block] getName]
 source $platform_dir/setRC.tcl
 
+# Write the scan shift constraints from a session of their own
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    set ::clock_tree_built 1
+    read_sdc $shift_sdc
+    write_sdc -no_timestamp $view_dir/${block_name}_shift.sdc
+    exit 0
+}
+
 # Read the functional constraints without their driving cells
 # A timing model counts the clock port's driving cell into every arc, and the integrator adds its own.
 rename set_driving_cell project_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $view_sdc
 rename set_driving_cell {}
 rename project_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -29,7 +45,7 @@ set_propagated_clock [all_clocks]
 # The flow's rules are nominal. The kit's minimum and maximum rule sets lie about 12% either side.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-set rc_factor [dict get {slow 1.12 fast 0.88} $corner]
+set rc_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
 write_spef $view_dir/${block_name}_$corner.spef
 read_spef $view_dir/${block_name}_$corner.spef
