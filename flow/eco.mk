@@ -6,7 +6,7 @@ BASE_PARASITICS := build/signoff/alrescha/parasitics
 ECO_SDC := flow/constraints/alrescha_eco115_func.sdc flow/constraints/alrescha_func.sdc
 ECO_LAST := round1
 
-.PHONY: eco eco-views time-115
+.PHONY: eco eco-views eco-changes time-115
 
 # Base revision at the 115 MHz period, on sign-off's parasitics
 time-115:
@@ -54,3 +54,8 @@ $(ECO_VIEW_DIR)/views.done: $(ECO_VIEW_DIR)/views.stamp | $(ECO_DIR)/$(ECO_LAST)
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_shift.log
 	cp $(ECO_DIR)/final/6_final.gds $(ECO_VIEW_DIR)/alrescha.gds
 	touch $@
+
+# Cells that the rounds changed, against the base
+eco-changes:
+	START_DB=$(FLOW_DIR)/6_final.odb REVISION_DB=$(ECO_DIR)/final/6_final.odb \
+	    $(OPENROAD) scripts/eco_changes.tcl 2>&1 | tee $(ECO_DIR)/changes.txt
