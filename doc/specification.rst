@@ -107,7 +107,7 @@ the column group that enters the window. The pipeline's capture register loads o
 read and holds the word for the whole group, so a host read in a free cycle never replaces it. Host read data has a
 capture register of its own. A pipeline read has priority over a host access in the same cycle. The two ratios that
 the column needs are selected next to the macros and reach the normalize multipliers in two registered stages, so
-32 bits instead of 128 cross the spine.
+32 bits instead of 128 run north into the main band, where normalize is placed.
 
 Mismatch loop
 ~~~~~~~~~~~~~
@@ -117,8 +117,8 @@ later. The loop is closed in exactly two cycles. The first stage reduces, in one
 products of the SPD sample times the gain (negated), the LPD sample, the channel's accumulator, its negated leak term
 and a constant, all aligned to the accumulator. The accumulator is ready in time because the same channel wrote it
 two cycles earlier. The second stage holds the only carry-propagate adder, the saturation and the accumulator
-register. The four accumulators are selected by row and column parity. The loop cells are placed as one group in
-the main band.
+register. The four accumulators are selected by row and column parity. Global placement puts the loop in the main
+band, without a group or region of its own.
 
 Clocks, resets and test
 -----------------------
@@ -188,31 +188,66 @@ Floorplan
        north, and a channel between the rows
    * - Gaps
      - west core edge, and between the two macros of each row (the spine)
-     - free of macros, for the clock trunk and the buses into the channel
+     - free of macros. The spine carries the clock into the channel and the read data out of it. The west gap carries
+       a supply strap pair, no clock and no bus
    * - Channel
      - between the line-store rows
-     - input stage, DCG merge, write packing, read capture, normalize, window, direction and fill
+     - line-store read capture and write packing (1,720 registers), and about 2,250 other logic cells
    * - Calibration row
      - south edge, below the spine
      - both calibration macros, pins facing north
    * - Main band
      - between the sandwich and the calibration row
-     - mismatch loop, blend, output stage toward the east pins
+     - input stage, DCG merge, normalize, window (816 registers), direction (1,202 registers), fill, mismatch loop,
+       blend, output stage toward the east pins
    * - Register block
      - southeast corner
      - register file, crossings, register and test pins
    * - Clock entry
      - southwest corner
-     - `clk_pix` pin and root buffers
+     - `clk_pix` pin and its root buffer
 
-All four line-store macros face one channel, so the read buses stay inside it. The macros block Metal1 to Metal4 and
-Metal5 runs east-west, so no signal can cross a macro row from north to south, and the gaps are the only way into the
-channel from the south. The clock trunk enters the channel through them. The pixel input pins lie on the west edge
-at the height of the channel. The calibration ratios go north through the spine, the fill output leaves the channel
-through the spine and the east strip into the main band.
+All four line-store macros face one channel. The macros block Metal1 to Metal4 and Metal5 runs east-west, so no
+signal can cross a macro row from north to south, and the gaps are the only way into the channel from the south.
+The pixel input pins lie on the west edge at the height of the channel, so the input bus enters the channel
+directly and needs no gap.
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps that also cross the macros' Metal4 supply
-pins, and TopMetal1 straps that carry the block's supply pins. Nothing is drawn on TopMetal2.
+The plan placed the input stage, DCG merge, normalize, window, direction and fill in the channel. Global placement put
+their logic in the main band instead, below the lower line-store row, and the channel holds the line store's read
+capture and write packing. The register counts in the table are by register name in the routed base revision, because
+combinational cells carry no unit name after flat synthesis. The read data leave the channel through the spine. The
+repair after routing had to buffer the macro read data pins (A_DOUT) whose read multiplexer stands 200 to 320 um from
+the macro. The calibration ratios reach normalize directly from the calibration row, and the fill output stays in the
+main band.
+
+This placement is kept because the routed base revision, timed at the 115 MHz period, has no failing path through
+the channel's wires (run timing-115 in the run table). No line-store read path is within 0.3 ns of failing, and the
+timing ECO closes 115 MHz by resizing 25 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base revision at 8.6957 ns
+     - Result
+   * - Slow corner, `func`, setup
+     - WNS -0.110 ns, TNS -0.465 ns, 8 failing endpoints
+   * - Failing paths
+     - 5 from a calibration macro's read data to the host read register `u_calib.host_word`, 3 from the window's
+       `out_green` register into the first stage of the direction unit
+   * - Fast corner, and `shift` mode
+     - met, hold +0.072 ns at the fast corner
+
+Soft placement blockages over the west gap and the spine, at the height of the sandwich and of the calibration row,
+keep global placement out of them. Legalization and repair may still put buffers there, and in the routed base
+revision 73 cells stand in the west gap and 12 in the spine. In the built layout the west gap carries no clock trunk
+and serves no bus into the channel. It is kept because its TopMetal1 strap pair feeds the Metal1 rails that the
+macros cut off, and because removing it would change the outline, which is frozen with the base revision.
+
+Signal routes use Metal2 to Metal5, and the pins Metal2 and Metal3. The cells' grid is Metal1 rails joined directly
+to upright TopMetal1 straps, 4 um wide and 4 um apart, with a VDD and VSS pair every 75.86 um (27 straps per net).
+The pitch puts a pair in the west gap and in the spine, and the straps carry the block's supply pins. Metal5
+straps, 2 um wide at a 15 um pitch, lie only over the macros, where they cross the macros' Metal4 supply pins and
+join the TopMetal1 straps. Nothing is drawn on TopMetal2.
 
 Main sizes and margins
 ----------------------
@@ -230,22 +265,48 @@ figures move with the netlist. The netlist of the frozen RTL gives a core of 200
 Channel and gaps
 ~~~~~~~~~~~~~~~~
 
-The width of a line-store row is 50 + 784.48 + 50 + 784.48 = 1669 um with the west gap and the spine, which leaves
-an east strip of about 390 um on a 2.06 mm core. The sandwich is 2 x 191.34 um of macros plus the channel. The
-channel holds about 1,200 flops of read capture, window and pipeline and the direction logic, of the order of
-0.15 mm2 of cells, which fits a 200 um channel (0.33 mm2) at about 50% local density. The spine carries 32 ratio
+The width of a line-store row is 50 + 784.48 + 50 + 784.48 = 1669 um with the west gap and the spine, which leaves an
+east strip of about 390 um on a 2.06 mm core. The sandwich is 2 x 191.34 um of macros plus the channel. The channel
+was sized for about 1,200 flops of read capture, window and pipeline and the direction logic, of the order of 0.15 mm2
+of cells, which fits a 200 um channel (0.33 mm2) at about 50% local density. The plan had the spine carry 32 ratio
 bits north, about 40 fill output bits south and the clock trunk. On the two vertical routing layers (Metal2 and
 Metal4, 0.48 um pitch) a 50 um gap has about 200 tracks, so it is used to less than half. Rows stop 4 um short of
-every macro, because a narrower p-well between a macro's n-well and a cell's breaks the kit's rule NW.b1. The channel height and the
-gaps are set from the first placement's congestion map.
+every macro, because a narrower p-well between a macro's n-well and a cell's breaks the kit's rule NW.b1. The channel
+height and the gaps are set from the first placement's congestion map. As built, the channel holds the line store's
+capture and packing instead, and the spine carries the clock tree and the read data (see Floorplan).
 
 Clock budget
 ~~~~~~~~~~~~
 
-The clock pin is at the southwest corner. Through the west gap the farthest channel flop is about 2.6 mm of wire
-away, against 4.2 mm around the east end of the sandwich. The insertion delay target is 2.7 ns and the skew target
-0.6 ns. Port budgets are counted from the mean clock arrival at the registers, so insertion delay does not eat into
-the input and output budgets.
+The clock pin is at the southwest corner. The plan took the trunk up the west gap, where the farthest channel flop
+is about 2.6 mm of wire away, against 4.2 mm around the east end of the sandwich. The tree builder took the spine
+instead. The trunk runs from the pin and its root buffer through the main band to the centre of the die, and the
+register tree enters the channel through the spine, where four of its buffers stand. The west gap carries no clock.
+In the first clock tree run (run cts-1 in the run table) the latest sinks were the input registers at the west end
+of the channel, reached from the spine over a 560 um branch.
+
+The targets are met all the same. Insertion is the latest late-derated arrival of `clk_pix` at a flop or macro clock
+pin, and skew is the latest minus the earliest such arrival, measured by the project's own check on the routed base
+revision (run signoff-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - `clk_pix`
+     - Slow corner
+     - Fast corner
+     - Target
+   * - Insertion delay
+     - 2.132 ns
+     - 0.949 ns
+     - 2.7 ns
+   * - Skew
+     - 0.438 ns
+     - 0.224 ns
+     - 0.6 ns
+
+Port budgets are counted from the mean clock arrival at the registers, so insertion delay does not eat into the
+input and output budgets.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -255,6 +316,31 @@ At 110 MHz the period is 9.091 ns. The setup uncertainty is 3% (0.273 ns) and th
 The base flow repairs setup with a margin of 0.4 ns, the difference between the 110 MHz and 115 MHz periods
 (8.696 ns), so that the ECO has to touch few cells.
 
+The margin eroded through the clock tree and routing to +0.273 ns at sign-off (run signoff-3). The 115 MHz period
+is 0.395 ns shorter and its uncertainty 0.012 ns smaller, so the ECO starts 0.110 ns short and cannot close on the
+margin alone.
+
+The specification's limits give budgets to the pixel, HDR and register ports in functional mode. The sign-off
+settings add budgets for the tester, which drives and samples the scan ports against their clock in a capture
+cycle, and every port against the 25 MHz shift clock in scan shift mode. Every input, clocks, resets, `scan_mode`
+and `scan_en` included, is driven by sg13g2_buf_2, and every output is loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - `scan_in`, `scan_out`
+     - `func`
+     - 45% of the period
+     - 40% of the period
+   * - every port
+     - `shift` (25 MHz)
+     - 45% of the period
+     - 40% of the period
+
 Loop split
 ~~~~~~~~~~
 
@@ -263,6 +349,16 @@ corner before derate and uncertainty, which fails 110 MHz. Moving the accumulato
 stage's carry-save tree leaves one adder in the second stage. The first stage then holds the partial products, about
 seven levels of full adders and the channel select of the gain, and the second stage a 40-bit adder, the saturation
 and the four-way accumulator select.
+
+IR drop
+~~~~~~~
+
+The die is expected to run TopMetal2 straps east-west over the block, VDD and VSS alternating, each net every 150 um,
+and to join them to the block's TopMetal1 straps at every crossing. The first VDD strap lies 37.5 um above the die's
+south edge and the first VSS strap 75 um higher, at 112.5 um. This gives 243 VDD and 216 VSS feed points, which
+scripts/feed_points.tcl writes from the routed database (``make feed-points``). At the workload's power (31.3 mW at
+110 MHz) the worst static drop is 0.053% (0.64 mV), against the specification's 3%. Fed over all of the block's
+TopMetal1 pins, it was 0.050%.
 
 Size
 ~~~~
