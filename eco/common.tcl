@@ -87,6 +87,7 @@ proc eco_freeze {} {
 }
 
 # Count what the round changed against its start
+# A resized cell that legalization shifted counts as resized and as moved, as the frozen check counts it.
 proc eco_count {} {
     global cells_before
     set block [ord::get_db_block]
@@ -104,7 +105,8 @@ proc eco_count {} {
         lassign [dict get $cells_before $name] master location orient
         if {$master ne [[$inst getMaster] getName]} {
             incr resized
-        } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        }
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
             incr moved
         }
         dict set names $name 1

@@ -118,3 +118,77 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 564,574 um2
+   * - drc-extra-1
+     - 3252ca3 layout (equal to b679c92)
+     - IHP's extra DRC rules
+     -
+     -
+     -
+     -
+     - 0 (KLayout, extra rules)
+     -
+   * - timing-115
+     - b679c92 base layout
+     - base timed at 115 MHz
+     - -0.110 ns
+     - -0.465 ns
+     - +0.072 ns
+     -
+     -
+     - 8 failing endpoints
+   * - signoff-4, base
+     - b679c92
+     - sign-off, 110 MHz
+     - +0.273 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 564,574 um2
+   * - eco-1, signoff-4 ECO level
+     - b679c92
+     - ECO round 1 and sign-off, 115 MHz
+     - +0.031 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 564,730 um2
+
+Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
+check, from CI at commit ec7db18.
+
+Timing ECO rounds
+-----------------
+
+Every round starts from the frozen base database of sign-off 4, and its counts are against the base's 39,775 placed
+standard cells, with the ECO's limit of 4%. Setup is at the slow corner at 8.6957 ns, from `signoff` at the ECO
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Setup WNS
+     - Setup TNS
+     - Failing endpoints
+     - Hold WNS (fast)
+     - Cells added, resized, moved
+     - Touched in all
+   * - base
+     -
+     - -0.110 ns
+     - -0.465 ns
+     - 8
+     - +0.072 ns
+     -
+     -
+   * - eco-1
+     - stronger drivers on the calibration read and direction paths
+     - +0.031 ns
+     - 0
+     - 0
+     - +0.072 ns
+     - 0, 25, 15
+     - 40 (0.10%)

@@ -1,0 +1,18 @@
+DRC extra 1
+===========
+
+IHP's extra DRC rules are left out of a sign-off of over 10,000 cells, also at a release, so they had not run on a
+signed-off layout. ``signoff/alrescha_extra_drc.toml`` is the base configuration with ``[decks] extra_rules = true``
+and nothing else changed. It ran once through `signoff` itself on the base layout of sign-off 3 (commit 3252ca3)::
+
+    signoff run signoff/alrescha_extra_drc.toml --only lock,drc --out build/signoff_extra_drc
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3263 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The front-end, back-end, well and six extra-rule partitions of the deck gave no marker. The run took 54 minutes. The
+base layout of sign-off 4 (commit b679c92), which the ECO starts from, has a DEF equal to this one line for line,
+and ``strmcmp`` found no difference between the two GDS files, so the result holds for it. The 115 MHz revision was
+not run with the extra rules; its 74 rerouted nets passed the main rules in sign-off 4.
