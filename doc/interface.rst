@@ -425,8 +425,11 @@ so you must load both tables before the first frame.
 You can read and write the table at any time, also during active video. The pixel pipeline reads each table word
 once a row, ahead of the columns that it serves, and has priority, so a host access waits at most one cycle for it.
 A read never changes the ratios that the pipeline uses. A write takes effect with the next pipeline read of its word
-after the write, so the frame in progress can use either value for that row and later ones; every frame that
-starts after the write's `reg_ack` uses the new value.
+after the write. Within the frame in progress, the rows up to that read use the old value and every later row the
+new one. Because the write and the row reads are not synchronized, the row at which the new value starts is not
+defined more closely than this: rows whose pixels had left before `reg_req` rose keep the old value, and rows whose
+columns arrive after `reg_ack` use the new one. Every frame that starts after the write's `reg_ack` uses the new
+value.
 
 Resets
 ------
