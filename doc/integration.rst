@@ -112,6 +112,10 @@ the specification's 3%. Your die's own drop from its pads to the TopMetal2 strap
 differ, set ``FEED_PITCH_UM`` and ``FEED_OFFSET_UM`` (VSS stays half a pitch above VDD), rerun
 ``make feed-points`` and run the sign-off's IR-drop analysis again.
 
+The block carries no Activ or metal fill. Its layout fails the kit's minimum density rules (global Activ, Metal1 to
+TopMetal2, and the 800 x 800 um window coverage of Metal1 to Metal5) on its own, so your die's fill step must fill
+the block's area on every layer, outside the macros, within the spacing rules to its wires.
+
 Clock entry and insertion delay
 -------------------------------
 
@@ -264,8 +268,9 @@ every view rests on the kit's Liberty views of the macro.
 Open points
 -----------
 
-- IHP's extra DRC rules and the density rules are not part of either revision's sign-off, because they take over an
-  hour on this die. A run of them is recorded, see the run table.
+- IHP's extra DRC rules are not part of either revision's sign-off, because they take over an hour on this die. They
+  ran clean once on the base layout (run drc-extra-1 in the run table).
+- The density rules fail on the block alone, which has no fill (see What the die provides over the block).
 - The fast views use the macro's -55 C Liberty view against the cells' -40 C.
 - The IR-drop figure rests on the die's TopMetal2 straps as assumed above.
 - Scan capture is not tested in simulation. The scan shift check shows the chains' connectivity, and static timing

@@ -111,7 +111,8 @@ each project check together with a test that shows it failing on a bad input. It
 | `signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at both levels |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
-`signoff/alrescha_extra_drc.toml` runs IHP's extra DRC rules on the base layout (about an hour).
+`signoff/alrescha_extra_drc.toml` runs IHP's extra DRC rules on the base layout (about an hour), and
+`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block.
 
 ## Closed and open
 
@@ -137,7 +138,9 @@ Open:
 - `signoff`'s mutants 15 (a clock gate held open) and 104 (a valid flag reset to 1) still survive in its own
   mutants check, whose bars are met with them. The own clock-gate check catches both on the RTL only.
 - The IR drop rests on the assumed die straps (150 um per net). The die's own drop from its pads adds to it.
-- The extra DRC rules were not run on the 115 MHz revision, and the density rules on neither revision.
+- The kit's density rules fail on the base layout: the block has no Activ or metal fill, and TopMetal2 is left to the
+  die, so fill is the die's (`runs/drc-extra-1.rst`, integration notes). The extra DRC rules were not run on the
+  115 MHz revision.
 - The macro's fast Liberty view is at -55 C, the kit's nearest to the cells' -40 C corner.
 - Scan capture is not tested in simulation. The scan shift check gives every flop output 1 ns of delay in Icarus,
   so it shows connectivity, not shift timing, which static timing covers.
