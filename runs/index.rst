@@ -154,6 +154,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 564,730 um2
+   * - release-1, both levels
+     - 085951a
+     - sign-off and release bars, 110 and 115 MHz
+     - +0.273 and +0.031 ns
+     - 0
+     - +0.072 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 564,574 and 564,730 um2
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -64,9 +64,10 @@ change has been made since.
 
 ## Release 1.0
 
-Release 1.0 is the commit at which one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels with
-every own check passing, and `signoff run --release` passes at both levels. The run record `runs/release-1.rst`
-names it. To rebuild it from a clean checkout of that commit, with `build/` empty or missing:
+Release 1.0 is commit 085951a (tag `release-1.0`). On a clean checkout of it, one `make signoff` gave SIGNOFF PASS
+at both levels with every own check passing, and `signoff run --release` passed at both levels
+(`runs/release-1.rst`). Later commits change only records and documents. To rebuild it from a clean checkout of that
+commit, with `build/` empty or missing:
 
 ```
 make signoff
@@ -74,7 +75,7 @@ signoff run signoff/alrescha.toml --release --out build/signoff/release_base
 signoff run signoff/alrescha_eco115.toml --release --out build/signoff/release_eco115
 ```
 
-`make signoff` takes about 80 minutes at 8 threads. The views of both revisions are left in `build/views/base` and
+`make signoff` took 64 minutes at 8 threads. The views of both revisions are left in `build/views/base` and
 `build/views/eco115`.
 
 ## Required tools
@@ -94,7 +95,7 @@ the clock-gate check, the full-size frame without an end of frame, the table-wri
 and the flow through placement, the constraint check of the placed design, `signoff run --early` on the placed
 database at both levels, the floorplan and scan checks, the macro fan-in reset check and the four-state reset check,
 each project check together with a test that shows it failing on a bad input. It ends with a line
-`N passed, M failed`. On a clean clone of commit ec7db18 it gave 19 passed, 0 failed in 7 minutes.
+`N passed, M failed`. On a clean clone of commit 632541a it gave 19 passed, 0 failed in 9 minutes.
 
 ## Make targets
 
