@@ -269,7 +269,7 @@ Open points
 -----------
 
 - IHP's extra DRC rules are not part of either revision's sign-off, because they take over an hour on this die. They
-  ran clean once on the base layout (run drc-extra-1 in the run table).
+  ran clean once on each revision (run drc-extra-1 in the run table).
 - The density rules fail on the block alone, which has no fill (see What the die provides over the block).
 - The fast views use the macro's -55 C Liberty view against the cells' -40 C.
 - The IR-drop figure rests on the die's TopMetal2 straps as assumed above.

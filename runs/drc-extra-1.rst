@@ -14,8 +14,17 @@ and nothing else changed. It ran once through `signoff` itself on the base layou
 
 The front-end, back-end, well and six extra-rule partitions of the deck gave no marker. The run took 54 minutes. The
 base layout of sign-off 4 (commit b679c92), which the ECO starts from, has a DEF equal to this one line for line,
-and ``strmcmp`` found no difference between the two GDS files, so the result holds for it. The 115 MHz revision was
-not run with the extra rules; its 74 rerouted nets passed the main rules in sign-off 4.
+and ``strmcmp`` found no difference between the two GDS files, so the result holds for it.
+
+The 115 MHz revision of release 1.0 (commit 085951a) ran the same way with ``signoff/alrescha_eco115_extra_drc.toml``,
+the ECO configuration with ``extra_rules = true``::
+
+    signoff run signoff/alrescha_eco115_extra_drc.toml --only lock,drc --out build/signoff_eco115_extra_drc
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3599 s
+
+Its 74 rerouted nets and 25 resized cells gave no marker of the main or the extra rules.
 Density
 -------
 
@@ -30,4 +39,4 @@ after fill. It ran once on the same layout with ``--only drc`` (11 minutes) and 
 Every failing rule is a minimum density: global Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the Metal1 to
 Metal5 coverage of 800 x 800 um windows. The block carries no Activ or metal fill, and TopMetal2 is left empty for
 the die's straps. The windowed rules span the die, so fill is left to the die's fill step and the integration
-notes say so. This stays open: no fill was added to the block, and the 115 MHz revision was not run.
+notes say so. This stays open: no fill was added to the block, and the 115 MHz revision was not run with the density rules.

@@ -119,7 +119,7 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, main rules)
      - 564,574 um2
    * - drc-extra-1
-     - 3252ca3 layout (equal to b679c92)
+     - 3252ca3 layout (equal to b679c92), and 085951a ECO revision
      - IHP's extra DRC rules
      -
      -

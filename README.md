@@ -41,7 +41,7 @@ kit's Liberty views of the macro.
 | Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5; grid on Metal1, Metal5 and TopMetal1 | the same | signoff-4 |
 | Static IR drop | 3% per rail | 0.053% (0.64 mV) at 459 feed points of the assumed die straps | 0.055% (0.66 mV) | signoff-4 |
 | Power | | 31.30 mW on the workload at 110 MHz | 32.31 mW at 115 MHz | signoff-4 |
-| DRC, LVS | no marker | clean (main rules), extra rules clean, LVS clean | clean (main rules), LVS clean | signoff-4, drc-extra-1 |
+| DRC, LVS | no marker | clean (main and extra rules), LVS clean | clean (main and extra rules), LVS clean | signoff-4, drc-extra-1 |
 | Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | the same | signoff-4 |
 
 ### Timing ECO rounds
@@ -112,7 +112,8 @@ each project check together with a test that shows it failing on a bad input. It
 | `signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at both levels |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
-`signoff/alrescha_extra_drc.toml` runs IHP's extra DRC rules on the base layout (about an hour), and
+`signoff/alrescha_extra_drc.toml` and `signoff/alrescha_eco115_extra_drc.toml` run IHP's extra DRC rules on each
+revision (about an hour), and
 `signoff/alrescha_density.toml` the density rules, which fail on the unfilled block.
 
 ## Closed and open
@@ -130,7 +131,7 @@ Closed:
   flag that mutant 104 breaks (`runs/bench-2.rst`). The full-size frame without an end of frame runs in CI, and the
   bench checks a table write to a word in use against the interface's rule.
 - IR drop from the die's assumed TopMetal2 straps (Alrescha-HDR Specification, section IR drop), and IHP's extra
-  DRC rules on the base layout, clean (`runs/drc-extra-1.rst`).
+  DRC rules on both revisions, clean (`runs/drc-extra-1.rst`).
 
 Open:
 
@@ -140,8 +141,7 @@ Open:
   mutants check, whose bars are met with them. The own clock-gate check catches both on the RTL only.
 - The IR drop rests on the assumed die straps (150 um per net). The die's own drop from its pads adds to it.
 - The kit's density rules fail on the base layout: the block has no Activ or metal fill, and TopMetal2 is left to the
-  die, so fill is the die's (`runs/drc-extra-1.rst`, integration notes). The extra DRC rules were not run on the
-  115 MHz revision.
+  die, so fill is the die's (`runs/drc-extra-1.rst`, integration notes).
 - The macro's fast Liberty view is at -55 C, the kit's nearest to the cells' -40 C corner.
 - Scan capture is not tested in simulation. The scan shift check gives every flop output 1 ns of delay in Icarus,
   so it shows connectivity, not shift timing, which static timing covers.
