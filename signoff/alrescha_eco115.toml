@@ -12,7 +12,7 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "timing ECO on the routed base revision, in which function, macros, pins, flops and the clock tree stay frozen. Standard cells may be added, resized or moved within the goal eco_touched_cells_pct, so placement is not kept"
 
-# IHP's extra rules take over an hour on this die: signoff/alrescha_eco115_extra_drc.toml runs them
+# IHP's extra rules and density take over an hour on this die and are left out, as at a release
 [decks]
 extra_rules = false
 
