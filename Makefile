@@ -65,7 +65,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp | $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/calib_read.tcl flow/scripts/spares.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/pdn.odb
 	IN_DB=$(FLOW_DIR)/pdn.odb OUT_DB=$@ $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log

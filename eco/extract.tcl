@@ -1,12 +1,10 @@
 # Extraction of a round's layout for the next round
 
-# Extract a round's routed database as the flow does after routing, into the files that eco_load reads
-# The rules are nominal: capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one through the
-# SPEF's capacitance unit, as sign-off does, and cut resistances come from the technology LEF. The extraction runs
-# in a session of its own.
+# Extract a routed database into the files that eco_load reads
 proc eco_extract {database out_dir} {
     global platform_dir
     file mkdir $out_dir
+    # Take the cut resistances from the technology LEF
     set resistances {}
     set cut 0
     set file [open $platform_dir/lef/sg13g2_tech.lef]
@@ -23,6 +21,7 @@ proc eco_extract {database out_dir} {
     if {[llength $resistances] == 0} {
         error "eco: no cut resistances in the technology LEF"
     }
+    # Extract with the nominal rules in a session of its own
     set raw $out_dir/nominal.spef
     set script $out_dir/extract.tcl
     set file [open $script w]
@@ -41,6 +40,7 @@ proc eco_extract {database out_dir} {
     if {![regexp -lineanchor {^\*C_UNIT 1 PF$} $text]} {
         error "eco: $raw does not give its capacitance in PF"
     }
+    # Scale the capacitance through the SPEF's unit, 1.12 at the slow corner and 0.88 at the fast one, as sign-off does
     foreach {name factor} {slow_1p08V_125C.spef 1.12 fast_1p32V_m40C.spef 0.88} {
         set file [open $out_dir/$name w]
         puts -nonewline $file [regsub -lineanchor {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]

@@ -56,7 +56,8 @@ legalizer moved one 323 um.
 Decisions, both taken into the next run, the base of release 1.1 (run signoff-5):
 
 - The calibration read path stays where global placement puts it (``calib_read_placement 0`` in
-  ``flow/scripts/settings.tcl``). The script is kept for a later attempt, which would have to keep the enable and
-  select nets short.
+  ``flow/scripts/settings.tcl``). Release 1.1 ships the script switched off, and the flow after it no longer has the
+  script or its setting. Commit 4e7a19b (release 1.1) holds both, for a later attempt, which would have to keep the
+  enable and select nets short.
 - Decap takes at most 70% of each free gap and leaves at least 12 sites of it free in one piece, at the gap's east
   end, and a tile's room is the sum over its gaps.

@@ -1,9 +1,4 @@
 # Placed design constraint check
-#
-# Usage: openroad -exit scripts/check_constraints.tcl, with IN_DB set to a placed database.
-# Reads each mode's SDC on the database and fails on a constraint that matches nothing, on an unconstrained
-# endpoint or an unclocked register, on an illegal placement, on a supply pin off the grid and on a cell's supply
-# pin that is on no supply net.
 
 source [file dirname [info script]]/../flow/scripts/settings.tcl
 

@@ -1,10 +1,4 @@
 # Decoupling capacitance check on the routed layout
-#
-# Holds the decap of ROUTED_DB to the plan of the specification (Decoupling capacitance): the total at least the
-# derived figure, no tile of decap_tile um with decap on more than decap_free_share of its free sites (a tenth more
-# is allowed for the repair after routing, which takes free sites), and in each region of the floorplan a share of
-# the decap of at least half its share of the supply current. The current of a cell is its power at the slow
-# corner, as in the flow's decap insertion.
 
 set passed 0
 set failed 0
@@ -64,6 +58,7 @@ if {[catch {
             dict incr fill_width [tile_of $box] [$box getDX]
         }
     }
+    # Take a cell's current as its power at the slow corner, as the flow's decap insertion does
     set scene [sta::find_scene slow]
     set all_current 0.0
     foreach cell [get_cells *] {
@@ -80,9 +75,12 @@ if {[catch {
         error "the power analysis gives the cells no current"
     }
 
+    # Check the total against the derived figure
     check decap_total [expr {$total >= 1000.0 * $decap_needed_pf}] \
         [format "%d decap cells, %.1f pF between VDD and VSS, needed %.1f pF" $count [expr {$total / 1000.0}] $decap_needed_pf]
 
+    # Check each tile's decap against its free sites
+    # A tenth over decap_free_share is allowed, since the repair after routing takes free sites.
     set worst 0.0
     set worst_tile ""
     set over 0
@@ -103,6 +101,7 @@ if {[catch {
             [dict size $decap_width] [expr {100.0 * $worst}] $worst_tile [expr {100.0 * ($decap_free_share + 0.1)}] $over \
             [expr {$fill_total / double($dbu) * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) / 1e6}]]
 
+    # Check each region's decap against half its share of the current
     set starved {}
     set ratios {}
     dict for {region current} $region_current {

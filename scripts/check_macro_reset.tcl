@@ -1,10 +1,4 @@
 # Macro fan-in reset check
-#
-# Usage: sta -no_splash -exit scripts/check_macro_reset.tcl, with the environment variables
-#   NETLIST  the synthesized or final netlist
-#   LIBERTY  space-separated Liberty files (standard cells and the SRAM macro)
-# Fails when a register whose output reaches an SRAM macro pin through logic has an asynchronous reset or set,
-# because its assertion can change the pin inside the macro's setup and hold window.
 
 foreach name {NETLIST LIBERTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,6 +42,7 @@ foreach macro $macros {
   puts "$macro_name: [dict size $registers] registers in the fan-in"
 
   # Check each register's asynchronous pins
+  # A reset or set that is not tied off can change the macro pin inside the macro's setup and hold window.
   dict for {cell_name cell} $registers {
     incr checked_registers
     foreach async_pin {RESET_B SET_B} {

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset check in Icarus
-#
-# Usage: scripts/check_reset_x.sh NETLIST [extra plusargs]
-# Simulates the netlist with the kit's cell and SRAM models from an unknown state and fails when a control output
-# of the pixel or register port is still unknown after both resets.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
-# Capacitance of the kit's decap cells, by AC analysis of their transistor netlists in ngspice
-#
-# Each cell's VDD is driven by a DC source at the supply voltage with a 1 V AC part, its VSS is grounded, and the
-# capacitance is the imaginary part of the supply current over 2 pi f at 100 MHz. Typical models (mos_tt) at 27 C,
-# without layout parasitics, so the figures are estimates. The flow's settings (flow/scripts/settings.tcl,
-# decap_cells) take the 1.2 V figures from this script.
+# Decap cell capacitance in ngspice
 set -euo pipefail
 cd "$(dirname "$0")/.."
 fail() {
@@ -21,6 +16,8 @@ cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spic
 work=build/decap_capacitance
 mkdir -p "$work"
 printf 'osdi %s\n' "$models/osdi/psp103.osdi" > "$work/.spiceinit"
+# Drive each cell's VDD with a 1 V AC part on the supply and take the capacitance from the current at 100 MHz
+# The typical models at 27 C and the netlist without layout parasitics make the figures estimates.
 cat > "$work/decap.cir" <<CIR
 * Decap capacitance by AC analysis
 .lib $models/models/cornerMOSlv.lib mos_tt
@@ -43,6 +40,8 @@ end
 .end
 CIR
 (cd "$work" && ngspice -b decap.cir) > "$work/ngspice.log" 2>&1 || fail "ngspice failed, see $work/ngspice.log"
+# Report the capacitance at each supply
+# The flow's settings (decap_cells) take the 1.2 V figures.
 python3 - "$work/ngspice.log" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()

@@ -1,10 +1,5 @@
 # Cells that an ECO changed
 
-# Lists every standard cell added, removed, resized or moved between START_DB and REVISION_DB, fill aside,
-# with counts against the start's functional standard cells: every placed standard cell but fill, decap and the
-# spare cells with their tie cells. A decap or spare cell that a round adds, removes, resizes or moves counts as
-# touched; fill that a round takes out and puts back does not. It describes a round for its run record; the
-# sign-off's frozen check and the goal eco_touched_cells_pct judge it.
 foreach var {START_DB REVISION_DB} {
     if {![info exists ::env($var)] || ![file readable $::env($var)]} {
         puts "eco_changes: FAIL, $var is not set or not readable"
@@ -16,6 +11,7 @@ proc cells_of {block} {
     set cells [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # Skip fill, which a round takes out and puts back. Decap and spare cells that a round changes count as touched.
         if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
             continue
         }
@@ -64,6 +60,7 @@ foreach line [lsort $lines] {
     puts "eco_changes: $line"
 }
 set touched [expr {[dict get $counts added] + [dict get $counts resized] + [dict get $counts moved]}]
+# Leave decap, spare and spare tie cells out of the functional count
 set decap 0
 set spare 0
 dict for {name state} $start {

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Cell count for each setting of N_DIR
-#
-# Synthesizes the RTL once for each N_DIR from 2 to 6 in its own ORFS work folder and prints the count of
-# cells, buffers and ties aside, with its distance from the planned 30,000.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bench runs outside the sign-off set
-#
-# Usage: scripts/run_bench_extra.sh [RTL_DIR [WORK_DIR [PLUSARGS...]]]
-# Without plusargs it runs the full-size EOF_MISSING frame: +test=errors +seed=9 +eof_missing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

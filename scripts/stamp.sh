@@ -1,11 +1,11 @@
 #!/bin/sh
 # Content stamp
-# Writes the hashes of the given files into STAMP, and touches STAMP only when they differ from what it holds.
 set -e
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
 sha256sum "$@" > "$stamp.new"
+# Replace the stamp only when a hash changed, so that its date moves only then
 if cmp -s "$stamp.new" "$stamp"; then
     rm "$stamp.new"
 else

@@ -1,14 +1,4 @@
-# Time a routed database at one corner and one mode, with a given pixel period, and sort the failing endpoints
-# into classes. Used to size the 115 MHz timing ECO on the base revision; it is an analysis, not a sign-off check.
-#
-# Environment:
-#   TIME_DATABASE   routed .odb
-#   TIME_SPEF       SPEF of that database at the corner (the sign-off run's extracted parasitics)
-#   TIME_CORNER     slow or fast
-#   TIME_MODE       func or shift
-#   PIX_PERIOD_NS   pixel period for mode func (read by the SDC)
-#   TIME_REPORT     report file to write
-#   TIME_PATHS      number of worst paths printed in full (default 5)
+# Timing at a given pixel period
 
 source [file dirname [info script]]/../flow/scripts/settings.tcl
 foreach var {TIME_DATABASE TIME_SPEF TIME_CORNER TIME_MODE TIME_REPORT} {
@@ -52,6 +42,7 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $::env(TIME_DATABASE)
 set ::clock_tree_built 1
+# The functional SDC takes the pixel period from PIX_PERIOD_NS when it is set.
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]
 read_spef $::env(TIME_SPEF)

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bad-input test of the bench's check of table writes during a frame
-#
-# Builds the bench on a copy of the RTL whose calibration tables drop a host write while the input stage holds a
-# column, and runs the table run. Passes only if the run fails at a table word written during a frame.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bad-input test of the clock gate check
-#
-# Runs the check on patched copies of the RTL: each clock gate held open, and the line store's early_valid reset to
-# 1. Passes only if the check fails on every copy and names the fault.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

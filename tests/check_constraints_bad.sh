@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bad-input test of the placed design constraint check
-#
-# Adds a constraint on a port that does not exist and one that leaves the pixel outputs without a check, and cuts
-# one spare cell's VDD pin from its net in a copy of the database. Passes only if the check fails on both.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 db=${1:?usage: check_constraints_bad.sh PLACED_DB}

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Frozen cell check on bad inputs
-#
-# Usage: tests/check_frozen_cells_bad.sh START.odb
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

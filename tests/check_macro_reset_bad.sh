@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bad-input test of the macro fan-in reset check
-#
-# Copies the netlist, connects the asynchronous reset of one line-store address register to the pixel reset,
-# and passes only if the check then fails on that register.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:?usage: check_macro_reset_bad.sh NETLIST}

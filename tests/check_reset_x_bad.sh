@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bad-input test of the four-state reset check
-#
-# Runs the check with both resets left high, where the outputs must stay unknown, and passes only if the check
-# fails and names the unknown outputs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:?usage: check_reset_x_bad.sh NETLIST}

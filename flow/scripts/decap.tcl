@@ -1,11 +1,4 @@
 # Alrescha-HDR decoupling capacitance
-#
-# Sourced by the routing stage before the fill and the detailed routes. The core is cut into square tiles, and each
-# tile is given decap in proportion to the supply current of its cells: the power of each cell at the slow corner,
-# as the power analysis of the grid takes it, divided by the supply voltage. Decap takes at most decap_free_share of
-# a free gap and leaves at least decap_keep_sites free in one piece, so that the repair after routing and the timing
-# ECO find room beside the logic; a tile's room is the sum over its gaps. What a full tile cannot take goes to the
-# others by their current. Within a tile, each gap's room takes the tile's share, from the gap's west end.
 
 proc insert_block_decap {} {
     global decap_cells decap_target_pf decap_tile decap_free_share decap_keep_sites
@@ -92,6 +85,7 @@ proc insert_block_decap {} {
                         set piece_end [expr {min($end, $start + $site_width)}]
                     }
                     # Room for decap: at most decap_free_share of the gap, and decap_keep_sites left free in one piece
+                    # The free piece leaves room beside the logic for the repair after routing and the timing ECO.
                     set width [expr {$piece_end - $start}]
                     set room [expr {min(int($decap_free_share * $width / $site_width), $width / $site_width - $decap_keep_sites) * $site_width}]
                     if {$room >= $small_width} {

@@ -15,12 +15,6 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 global_placement -density $place_density -timing_driven -routability_driven
 write_db [file rootname $::env(OUT_DB)]_global.odb
 
-# Place the calibration table read path by its macros, when the settings ask for it
-if {$calib_read_placement} {
-    source [file dirname [info script]]/calib_read.tcl
-    place_calib_read
-}
-
 # Stitch the scan chains by placement
 source [file dirname [info script]]/scan_stitch.tcl
 

@@ -70,11 +70,6 @@ set decap_tile 60.0
 set decap_free_share 0.7
 set decap_keep_sites 12
 
-# The host read path of the calibration table stays where global placement puts it: a trial that placed it by the
-# macro pins (flow/scripts/calib_read.tcl) stretched its enable and select nets over the congested rows above the
-# macros and cost 0.85 ns at 110 MHz after detailed routing (Alrescha-HDR Specification, section Calibration read).
-set calib_read_placement 0
-
 # Spare cells
 # 40 clusters of ten cells, about 1% of the standard cells, shared out over the main band, the channel and the
 # register block in proportion to the logic placed in each (specification, Spare cells). The spare flop is clocked

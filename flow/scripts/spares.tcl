@@ -1,11 +1,4 @@
 # Alrescha-HDR spare cells
-#
-# Sourced by the placement stage after global placement. Clusters of spare cells are shared out over the main band,
-# the channel and the register block in proportion to the standard cells that global placement put in each, and
-# stand where the logic of their region is densest, at least min_spacing apart. Every spare input is tied off
-# through tie cells of the cluster, no output is connected, and gates and tie cells are dont_touch. The spare flop
-# is clocked by its region's clock, so that a metal fix can use it on a balanced branch, and has its reset tied
-# inactive. It is left free of dont_touch, since the clock tree builder stops on a dont_touch sink.
 
 proc spare_short_name {master} {
     return [string map {sg13g2_ {}} $master]
@@ -213,6 +206,7 @@ proc create_spares {} {
             set net [odb::dbNet_create $block ${tag}_hi_0]
             [$tie findITerm L_HI] connect $net
             lappend held_nets $net
+            # Clock the flops by their region's clock, so that a metal fix can use them on a balanced branch
             set clock_net [expr {$region eq "register_block" ? $reg_net : $pix_net}]
             foreach flop $flops {
                 [$flop findITerm RESET_B] connect $net
@@ -234,6 +228,7 @@ proc create_spares {} {
                 }
             }
         }
+        # Leave the flops without dont_touch, since the clock tree builder stops on a dont_touch sink
         foreach inst $held {
             $inst setDoNotTouch 1
         }
