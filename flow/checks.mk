@@ -5,10 +5,13 @@ SCAN_DB ?= $(FLOW_DIR)/6_final.odb
 .PHONY: check-scan test-check-scan
 
 # Trace and shift every scan chain of the netlist
+# Every revision names its database 6_final.odb, so the work folder takes the name of the database's folder as well,
+# to keep two revisions checked at once apart.
 check-scan: $(SCAN_DB)
-	scripts/check_scan_shift.sh $(SCAN_DB)
+	SCAN_CHECK_DIR=build/scan_check/$(notdir $(patsubst %/,%,$(dir $(SCAN_DB)))) scripts/check_scan_shift.sh $(SCAN_DB)
 
-# The scan check must fail on a cut chain and on a flop held in reset
+# The scan check must shift a spare flop spliced in through a scan multiplexer, and fail on a cut chain, a flop held
+# in reset, a stray flop without scan, and a splice with its select on a tie, its Q open or no multiplexer
 test-check-scan: $(SCAN_DB)
 	tests/check_scan_shift_bad.sh $(SCAN_DB)
 

@@ -33,6 +33,67 @@ if {[catch {
         }
     }
 
+    # Read the spares that a metal fix uses, when given
+    proc csv_fields {line} {
+        set fields {}
+        set field ""
+        set quoted 0
+        foreach char [split $line ""] {
+            if {$quoted} {
+                if {$char eq "\""} {
+                    set quoted 0
+                } else {
+                    append field $char
+                }
+            } elseif {$char eq "\""} {
+                if {$field ne ""} {
+                    error "quote inside a field"
+                }
+                set quoted 1
+            } elseif {$char eq ","} {
+                lappend fields $field
+                set field ""
+            } else {
+                append field $char
+            }
+        }
+        if {$quoted} {
+            error "unterminated quote"
+        }
+        lappend fields $field
+        return $fields
+    }
+    set used_spares [dict create]
+    if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+        set used_path $::env(USED_SPARES)
+        if {![file isfile $used_path] || ![file readable $used_path]} {
+            error "USED_SPARES $used_path is not readable"
+        }
+        set handle [open $used_path]
+        set lines [split [string trimright [read $handle] "\r\n"] "\n"]
+        close $handle
+        set header [split [string trimright [lindex $lines 0] "\r"] ","]
+        if {[lrange $header 0 4] ne {instance master cluster region use}} {
+            error "USED_SPARES $used_path: header '[lindex $lines 0]', expected instance,master,cluster,region,use first"
+        }
+        set number 1
+        foreach line [lrange $lines 1 end] {
+            incr number
+            set line [string trimright $line "\r"]
+            if {[catch {csv_fields $line} fields] || [llength $fields] != [llength $header] || [lindex $fields 0] eq ""} {
+                error "USED_SPARES $used_path: cannot parse line $number '$line'"
+            }
+            if {[dict exists $used_spares [lindex $fields 0]]} {
+                error "USED_SPARES $used_path: [lindex $fields 0] listed twice"
+            }
+            dict set used_spares [lindex $fields 0] [lrange $fields 1 4]
+        }
+        if {[dict size $used_spares] == 0} {
+            error "USED_SPARES $used_path lists no spare"
+        }
+        puts "check_floorplan: [dict size $used_spares] spares used by a metal fix, from $used_path"
+    }
+
     # Measure utilization on the floorplan database
     set floorplan_db [odb::dbDatabase_create]
     odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
@@ -204,47 +265,91 @@ if {[catch {
     proc clock_of {inst} {
         return [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
     }
-    # Step from a net to the next scan input or scan_out port, through buffers that repair added
-    proc chain_step {net} {
-        set nets [list $net]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-                    return [list [$iterm getInst] ""]
+    # Follow a net back through buffers to the scan_en port
+    proc on_scan_enable {net} {
+        for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_en"} {
+                    return 1
                 }
             }
-            foreach bterm [$net getBTerms] {
-                if {[string match scan_out* [$bterm getName]]} {
-                    return [list "" [$bterm getName]]
+            set source NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                    set source [[$iterm getInst] findITerm A]
+                }
+            }
+            if {$source eq "NULL"} {
+                return 0
+            }
+            set net [$source getNet]
+        }
+        return 0
+    }
+    # Step from a net to the next scan input or scan_out port, through buffers that repair added. A flop without
+    # scan is a step only at D, behind a sg13g2_mux2 that takes the chain at A1 and whose S is on scan_en, as a
+    # metal fix splices a spare flop in.
+    proc chain_step {net} {
+        set nets [list [list $net ""]]
+        while {[llength $nets]} {
+            lassign [lindex $nets 0] net mux
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set master [[[$iterm getInst] getMaster] getName]
+                if {$mux eq "" && $pin eq "SCD"} {
+                    return [list [$iterm getInst] "" ""]
+                }
+                if {$mux ne "" && $pin eq "D" && [string match sg13g2_dfrbpq_* $master]} {
+                    return [list [$iterm getInst] "" $mux]
+                }
+            }
+            if {$mux eq ""} {
+                foreach bterm [$net getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} {
+                        return [list "" [$bterm getName] ""]
+                    }
                 }
             }
             foreach iterm [$net getITerms] {
                 set driver [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
-                    foreach output [$driver getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend nets [$output getNet]
-                        }
+                if {![$iterm isInputSignal]} continue
+                set master [[$driver getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    set next_mux $mux
+                } elseif {$mux eq "" && [string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A1"
+                          && [on_scan_enable [[$driver findITerm S] getNet]]} {
+                    set next_mux [$driver getName]
+                } else {
+                    continue
+                }
+                foreach output [$driver getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] $next_mux]
                     }
                 }
             }
         }
-        return {"" ""}
+        return {"" "" ""}
     }
     set chains 0
     set on_chain [dict create]
     set lengths [dict create]
+    set spliced_count [dict create]
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
         set net [$bterm getNet]
         set flops {}
+        set spliced {}
         set end ""
         while {$net ne "NULL"} {
-            lassign [chain_step $net] next end
+            lassign [chain_step $net] next end mux
             if {$next eq ""} break
             lappend flops $next
+            if {$mux ne ""} {
+                lappend spliced "[$next getName] through $mux"
+            }
             set net [[$next findITerm Q] getNet]
         }
         set domains [lsort -unique [concat {*}[lmap inst $flops {clock_of $inst}]]]
@@ -260,10 +365,12 @@ if {[catch {
             }
         }
         check chain:$bit [expr {$end eq "scan_out\[$bit\]" && [llength $domains] == 1 && !$sync_end}] \
-            "[llength $flops] flops, clock $domains, ends at [expr {$end eq "" ? "nothing" : $end}][expr {$sync_end ? ", last flop is a first synchronizer stage" : ""}]"
+            "[llength $flops] flops, clock $domains, ends at [expr {$end eq "" ? "nothing" : $end}][expr {$sync_end ? ", last flop is a first synchronizer stage" : ""}][expr {[llength $spliced] ? ", spliced [join $spliced {, }]" : ""}]"
+        # Balance the chains as stitched: a flop spliced in by a metal fix lengthens its chain after placement
         if {[llength $flops] > 0} {
             incr chains
-            dict lappend lengths $domains [llength $flops]
+            dict lappend lengths $domains [expr {[llength $flops] - [llength $spliced]}]
+            dict incr spliced_count $domains [llength $spliced]
             foreach inst $flops {
                 dict set on_chain [$inst getName] 1
             }
@@ -272,7 +379,8 @@ if {[catch {
     check chain_count [expr {$chains == $chain_target}] "$chains chains, target $chain_target"
     dict for {domain counts} $lengths {
         set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-        check chain_balance:$domain [expr {$spread <= 1}] "lengths $counts"
+        set spliced_note [expr {[dict get $spliced_count $domain] ? ", as stitched ([dict get $spliced_count $domain] spliced flops not counted)" : ""}]
+        check chain_balance:$domain [expr {$spread <= 1}] "lengths $counts$spliced_note"
     }
     set missing 0
     foreach inst [$block getInsts] {
@@ -283,10 +391,13 @@ if {[catch {
     check chains_cover_flops [expr {$missing == 0}] "$missing scan flops on no chain"
     set plain {}
     set spare_flops 0
+    set chained_plain {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[string match sg13g2_df* [$master getName]]} {
-            if {[regexp {^spare_c\d+_} [$inst getName]]} {
+            if {[dict exists $on_chain [$inst getName]]} {
+                lappend chained_plain [$inst getName]
+            } elseif {[regexp {^spare_c\d+_} [$inst getName]]} {
                 incr spare_flops
             } else {
                 lappend plain [$inst getName]
@@ -294,7 +405,7 @@ if {[catch {
         }
     }
     check flops_outside_chains [expr {[llength $plain] == 0}] \
-        "$spare_flops spare flops outside the chains (a spare holds no function until a metal fix uses it), [llength $plain] other flops without scan[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
+        "$spare_flops spare flops outside the chains (a spare holds no function until a metal fix uses it), [llength $plain] other flops without scan[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}][expr {[llength $chained_plain] ? ", [llength $chained_plain] flops without scan in the chains: $chained_plain" : ""}]"
 
     # Hold the spare cells to the plan: count and mix, clusters by region, ties, dont_touch and clocks
     set regions [floorplan_regions $block]
@@ -389,6 +500,7 @@ if {[catch {
         [format "clusters %s against standard cells %s (within one cluster of the share); off: %s" $by_region $counts \
             [expr {[llength $off_share] ? $off_share : "none"}]]
     set bad_ties {}
+    set bad_used {}
     dict for {cluster members} $clusters {
         foreach inst $members {
             set master [$inst getMaster]
@@ -396,6 +508,57 @@ if {[catch {
             if {!$sequential && ![$inst isDoNotTouch]} {
                 lappend bad_ties "[$inst getName] not dont_touch"
             }
+
+            # Check a used spare: its output drives a load and an input other than the clock has left the ties
+            if {[dict exists $used_spares [$inst getName]]} {
+                lassign [dict get $used_spares [$inst getName]] listed_master listed_cluster
+                if {$listed_master ne [$master getName] || $listed_cluster ne $cluster} {
+                    lappend bad_used "[$inst getName] listed as $listed_master of $listed_cluster"
+                }
+                set loaded 0
+                set untied 0
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal]} {
+                        if {$net ne "NULL" && ([llength [$net getBTerms]] || [lsearch -exact [lmap other [$net getITerms] {$other isInputSignal}] 1] >= 0)} {
+                            set loaded 1
+                        }
+                        continue
+                    }
+                    if {![$iterm isInputSignal]} continue
+                    if {$net eq "NULL"} {
+                        lappend bad_used "[$inst getName]/$pin open"
+                        continue
+                    }
+                    if {$sequential && $pin eq "CLK"} {
+                        set box [$inst getBBox]
+                        set wanted [expr {[region_of $regions [$box xMin] [$box yMin]] eq "register_block" ? "clk_reg" : "clk_pix"}]
+                        if {[clock_of $inst] ne $wanted} {
+                            lappend bad_used "[$inst getName]/CLK on [clock_of $inst], plan $wanted"
+                        }
+                        continue
+                    }
+                    set tied 0
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]
+                            && [regexp {^spare_c\d+_tie} [[$other getInst] getName]]} {
+                            set tied 1
+                        }
+                    }
+                    if {!$tied} {
+                        incr untied
+                    }
+                }
+                if {!$loaded} {
+                    lappend bad_used "[$inst getName] output drives no load"
+                }
+                if {!$untied} {
+                    lappend bad_used "[$inst getName] inputs all on the ties"
+                }
+                continue
+            }
+
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
@@ -432,6 +595,16 @@ if {[catch {
     }
     check spare_ties [expr {[llength $bad_ties] == 0}] \
         "inputs tied in the cluster, outputs open, gates and ties dont_touch, flops on their region's clock; off: [expr {[llength $bad_ties] ? "[llength $bad_ties], first [lrange $bad_ties 0 2]" : "none"}]"
+    if {[dict size $used_spares]} {
+        set spare_names [concat {*}[lmap members [dict values $clusters] {lmap inst $members {$inst getName}}]]
+        foreach name [dict keys $used_spares] {
+            if {$name ni $spare_names} {
+                lappend bad_used "$name is no spare cell of the plan"
+            }
+        }
+        check spare_used [expr {[llength $bad_used] == 0}] \
+            "[dict size $used_spares] listed spares drive a load from an input off the ties, the others are checked as unused above; off: [expr {[llength $bad_used] ? "[llength $bad_used], first [lrange $bad_used 0 2]" : "none"}]"
+    }
 
     # Check the routing layers in the flow settings and on the grid
     lassign $signal_layers low high

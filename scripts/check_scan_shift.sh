@@ -23,7 +23,7 @@ for model in "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$
   [ -s "$model" ] || fail "no model $model"
 done
 name=$(basename "$design")
-work=build/scan_check/${name%.*}
+work=${SCAN_CHECK_DIR:-build/scan_check}/${name%.*}
 mkdir -p "$work"
 start=$SECONDS
 

@@ -126,6 +126,10 @@ def is_scan_flop(master):
     return master.startswith("sg13g2_sdfrbp") or master.startswith("sg13g2_sdfbbp")
 
 
+def is_plain_flop(master):
+    return master.startswith("sg13g2_dfrbpq_")
+
+
 # Name the input and output of a buffer or inverter
 def pass_through(master):
     if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
@@ -181,26 +185,56 @@ def main():
             domains[net] = clock_source(net)
         return domains[net]
 
-    # Follow a net through buffers and inverters to scan inputs and scan_out ports
+    # Follow a net back through buffers to its port
+    def enable_source(net):
+        seen = set()
+        while net not in ports and net in drivers and net not in seen:
+            seen.add(net)
+            instance, _ = drivers[net]
+            master, pins = instances[instance]
+            if not pass_through(master) or pass_through(master)[2]:
+                break
+            net = pins["A"]
+        return net
+
+    # Name the flops without scan that a net feeds at D
+    def plain_loads(net):
+        return [instance for instance, pin in loads.get(net, [])
+                if pin == "D" and is_plain_flop(instances[instance][0])]
+
+    # Follow a net through buffers and inverters to scan inputs and scan_out ports. A flop without scan joins a
+    # chain only at D, behind a sg13g2_mux2 that takes the chain at A1 and whose S is on scan_en, as a metal fix
+    # splices a spare flop in.
     def next_stops(net):
         stops = []
-        pending = [(net, False, 0)]
+        refused = []
+        pending = [(net, False, 0, None)]
         seen = set()
         while pending:
-            net, inverted, cells = pending.pop()
+            net, inverted, cells, mux = pending.pop()
             if net in seen:
                 continue
             seen.add(net)
-            if net in ports and net.startswith("scan_out["):
-                stops.append(("port", net, inverted, cells))
+            if mux is None and net in ports and net.startswith("scan_out["):
+                stops.append(("port", net, inverted, cells, None))
             for instance, pin in loads.get(net, []):
                 master, pins = instances[instance]
-                if is_scan_flop(master) and pin == "SCD":
-                    stops.append(("flop", instance, inverted, cells))
+                if mux is None and is_scan_flop(master) and pin == "SCD":
+                    stops.append(("flop", instance, inverted, cells, None))
+                elif mux is not None and is_plain_flop(master) and pin == "D":
+                    stops.append(("flop", instance, inverted, cells, mux))
+                elif mux is None and is_plain_flop(master) and pin == "D":
+                    refused.append(f"D of {instance} without a scan multiplexer")
+                elif mux is None and master.startswith("sg13g2_mux2_") and pin == "A1" and pins.get("X"):
+                    enable = enable_source(pins.get("S", ""))
+                    if enable == "scan_en":
+                        pending.append((pins["X"], inverted, cells, instance))
+                    elif plain_loads(pins["X"]):
+                        refused.append(f"{instance} to D of {plain_loads(pins['X'])[0]} with S on {enable}, not scan_en")
                 elif pass_through(master) and pins.get(pass_through(master)[1]):
                     _, output, inverts = pass_through(master)
-                    pending.append((pins[output], inverted != inverts, cells + 1))
-        return stops
+                    pending.append((pins[output], inverted != inverts, cells + 1, mux))
+        return stops, refused
 
     scan_flops = {name for name, (master, _) in instances.items() if is_scan_flop(master)}
     print(f"scan_chains: {len(scan_flops)} scan flops", file=sys.stderr)
@@ -214,14 +248,16 @@ def main():
         inverted = False
         buffers = 0
         end = None
+        muxes = []
         while True:
-            stops = next_stops(net)
+            stops, refused = next_stops(net)
             if len(stops) != 1:
                 where = flops[-1] if flops else net
                 found = ", ".join(stop[1] for stop in stops[:4]) or "nothing"
-                problems.append(f"chain {chain} after {where} reaches {found}")
+                refusal = f", refused {'; '.join(refused[:2])}" if refused else ""
+                problems.append(f"chain {chain} after {where} reaches {found}{refusal}")
                 break
-            kind, target, flipped, cells = stops[0]
+            kind, target, flipped, cells, mux = stops[0]
             inverted = inverted != flipped
             buffers += cells
             if kind == "port":
@@ -231,6 +267,8 @@ def main():
                 problems.append(f"chain {chain} reaches {target} a second time")
                 break
             flops.append(target)
+            if mux is not None:
+                muxes.append(mux)
             net = instances[target][1].get("Q")
             if net is None:
                 problems.append(f"chain {chain}: {target} has no Q net")
@@ -254,20 +292,17 @@ def main():
             problems.append(f"chain {chain} spans clock sources {summary}")
             continue
 
-        # Check the shift enable of every flop
+        # Check the shift enable of every scan flop
         for flop in flops:
-            source = instances[flop][1].get("SCE", "")
-            while source not in ports and source in drivers:
-                instance, _ = drivers[source]
-                master, pins = instances[instance]
-                if not pass_through(master) or pass_through(master)[2]:
-                    break
-                source = pins["A"]
+            if not is_scan_flop(instances[flop][0]):
+                continue
+            source = enable_source(instances[flop][1].get("SCE", ""))
             if source != "scan_en":
                 problems.append(f"chain {chain}: SCE of {flop} comes from {source}, not scan_en")
                 break
+        through = f" through {','.join(muxes)}" if muxes else ""
         print(f"chain {chain} length {len(flops)} domain {next(iter(clocks))} invert {int(inverted)} "
-              f"first {flops[0]} last {flops[-1]} buffers {buffers}")
+              f"first {flops[0]} last {flops[-1]} buffers {buffers}{through}")
 
     # Report scan flops on no chain
     left = sorted(scan_flops - chained)
@@ -277,11 +312,14 @@ def main():
     # Account for the flops without scan: only spare flops may stand outside the chains. A spare holds no function
     # until a metal fix uses it, and its D is tied low.
     plain = sorted(name for name, (master, _) in instances.items() if master.startswith("sg13g2_df"))
-    spares = [name for name in plain if re.match(r"spare_c\d+_", name)]
-    others = [name for name in plain if name not in spares]
+    spliced = [name for name in plain if name in chained]
+    spares = [name for name in plain if name not in chained and re.match(r"spare_c\d+_", name)]
+    others = [name for name in plain if name not in chained and name not in spares]
     if others:
         problems.append(f"{len(others)} flops without scan are on no chain and are no spares, first {others[0]}")
     print(f"outside chains {len(spares)} spare flops")
+    if spliced:
+        print(f"in chains {len(spliced)} flops without scan: {' '.join(spliced)}")
     for problem in problems:
         print(f"scan_chains: {problem}", file=sys.stderr)
     if problems:
