@@ -446,6 +446,40 @@ fall about 2% short of each tile's share. The dense main band has mostly short g
 where free sites are many, carries more decap than its share of the current. A first trial, which centred the decap
 in every gap, left only slivers of free sites, and the repair after routing then moved a cell 323 um (run route-6).
 
+The main band carries 56.9% of the decap for 87.9% of the current, and the channel 35.4% for 6.5%, so about 300 pF
+of the main band's share stands in the channel. Its charge reaches the main band's flops, nearly all of which lie
+south of the inner line-store row, through the TopMetal1 straps over that row. ``scripts/decap_reach.tcl`` builds
+the resistive network of each supply net from the routed database's rails, straps and vias, with the sheet and cut
+resistances of the kit's technology LEF, and solves it (run decap-reach-1). The spread resistance takes a current
+that leaves every decap cell in proportion to its capacitance and enters every flop in proportion to its current at
+the slow corner. The lumped resistance joins all pins of each side and is a lower bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resistance
+     - VDD
+     - VSS
+     - Loop
+   * - Channel decap to the main band's flops, spread
+     - 0.375 ohm
+     - 0.369 ohm
+     - 0.744 ohm
+   * - Channel decap to the main band's flops, lumped
+     - 0.119 ohm
+     - 0.119 ohm
+     - 0.238 ohm
+   * - Main band decap to the main band's flops, spread
+     - 0.327 ohm
+     - 0.320 ohm
+     - 0.647 ohm
+
+The loop's spread resistance times the channel's 376.1 pF of decap is a time constant of 0.28 ns, so the channel's
+decap gives 95% of its charge within three time constants (0.84 ns), inside the 1.11 ns window. The channel's decap and
+the main band's own 604.3 pF share charge with a time constant of 0.17 ns. The inner row adds about 0.1 ohm to the
+loop against the main band's own decap. These figures leave out the die's TopMetal2 straps, which would lower
+them, and the decap cells' own series resistance and the grid's inductance, which would raise them.
+
 Spare cells
 ~~~~~~~~~~~
 
