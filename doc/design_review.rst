@@ -5,7 +5,9 @@ The plan of Alrescha-HDR was reviewed before design work by reviewers who had on
 Each fault below was shown with a concrete failing case, and the plan was fixed before the RTL was written. Rows R1
 to R9 are that review. Rows S1 to S5 come from a second review of the plan, and rows A1 onward record later changes
 of the architecture, each reviewed the same way. Rows L1 to L4 come from the review of release 1.0 read as a block
-that a chip team takes over for tapeout. The last column names the bench run, assertion, script or run
+that a chip team takes over for tapeout. Rows M1 to M5 come from the review of the plan of metal change 1, and rows
+N1 to N13 from a second review of that change once its mapping onto spare cells was known, before its script was
+final; rows N14 to N16 are weaknesses that its tests left. The last column names the bench run, assertion, script or run
 record that covers the row. Bench runs are the `+test=` names of the top-level testbench.
 
 .. list-table::
@@ -164,3 +166,139 @@ record that covers the row. Bench runs are the `+test=` names of the top-level t
      - low
      - Each release is named by its commit; no tag is named.
      - README section Releases, run release-2
+   * - M1
+     - The flag's flop taken from the nearest cluster would be a register-block spare, clocked by `clk_reg`. A
+       clipped pixel raises the set for one `clk_pix` cycle (8.70 ns), which the 41.67 ns clock samples in about one
+       case in five, and a one-cycle clear is lost the same way.
+     - high
+     - The flag's flop is the spare flop of the main-band or channel cluster nearest the pixel-status registers, and
+       the metal script checks that its clock pin reaches `clk_pix` through buffers and an even number of inverters.
+       Register-block spares give only gates.
+     - bench run `extremes,flags` (one clipping pixel sets the flag, a clear in the cycle of a set) on the patched
+       RTL; equivalence, crossings and frozen clock_tree of `signoff` at both metal levels (runs fix1-1, fix1-2)
+   * - M2
+     - The router moves neighbouring wires and clock trunks. With +0.105 ns of setup and +0.058 ns of hold at 115 MHz,
+       new nets through the congested rows above the calibration macros could take a clock branch or a near-critical
+       net with them.
+     - high
+     - Every unchanged net is held as special wiring in a routing session of its own while the changed nets are
+       routed, and their wires are spliced into the database. Neighbours are freed only where the router is left
+       with violations, never a clock net, and are listed.
+     - ``eco/fix1/check_metal.py`` (cells, pins and supply wiring equal to the start, every other net's wiring
+       equal, `signoff`'s nets_rerouted equal to the changed and freed nets) and its bad inputs; clock check and
+       timing in runs fix1-1 and fix1-2
+   * - M3
+     - The plan let only spare and tie cells change connections, but the read-back must move the D pin of
+       ``pix_rdata[0]`` and the new identity bit the D pin of ``reg_rdata[8]``. No keep item checks connections.
+     - medium
+     - The script moves only the spares' used inputs and the pins that it names as needed (two D pins and the scan
+       input of the next flop in the chain), prints each pin that it moves and fails on any other.
+     - pins moved in runs fix1-1 and fix1-2; ``tests/metal_pins_bad.sh`` (an extra pin move refused), in CI
+   * - M4
+     - The cheapest place for the flag was PIX_ERRORS bit 9. Host software that takes a nonzero PIX_ERRORS as a
+       protocol error would then resynchronize in every bright scene.
+     - medium
+     - The flag has a pixel-status register of its own, PIX_FLAGS at 0x102, and PIX_ERRORS keeps its meaning.
+     - bench run `extremes,flags` (a clipping frame without protocol errors reads PIX_ERRORS as 0 and the flag as 1)
+   * - M5
+     - The flag's flop was left out of scan, against full scan, with 0.238 ns of skew against +0.058 ns of hold for
+       a splice's shift hold at the fast corner.
+     - low
+     - The flag's flop joins the nearest `clk_pix` chain through a spare multiplexer on the scan enable, between
+       two flops on its own clock leaf.
+     - ``make check-scan`` on both metal revisions (chain 5 one flop longer, shifted through); shift-mode hold at the
+       fast corner of the new paths in runs fix1-1 and fix1-2
+   * - N1
+     - The model and bench patches were missing when the mapping was reviewed, and make took the patches by
+       wildcard, so a missing one was skipped. The bench still expected ID 0x41480001.
+     - high
+     - Patches for the model and the bench, with a bench run for the flag; make names all three patches and fails
+       on a missing one.
+     - bench, coverage and mutants of `signoff` at both metal levels, and in CI
+   * - N2
+     - Spares were chosen gate by gate, nearest to the pins known at that time, which left out the gate's consumer:
+       eight clusters, a 960 um loop through the flag's hold logic and the ID bit's D net stretched from 125 to about
+       620 um.
+     - medium
+     - After the first choice, each gate moves to the free spare nearest the mean place of every pin that it joins,
+       until no gate moves (two passes). The run records give each spare's distance and each net's length.
+     - runs fix1-1 and fix1-2 (spares used, wire lengths, timing of the new paths)
+   * - N3
+     - The flag's RESET_B hangs on ``pix_arst_n``, whose inv_1 driver also resets the crossing's acknowledge flops.
+     - medium
+     - Kept: the net has six loads and large removal and recovery margins. A spare buffer would add a repeater on
+       the reset of the crossing for no gain.
+     - electrical and slack of `signoff`; recovery and removal at RESET_B of the flag in the new-path reports
+   * - N4
+     - The script destroys the whole wire of an existing net that only gains a load, so about twenty released nets
+       (address and write data flops, ``pix_arst_n``, a scan enable branch) are routed again.
+     - medium
+     - Open. The router offers no way to keep a net's wire and add a branch. The nets are listed with their lengths
+       before and after, and timing at every corner is met.
+     - runs fix1-1 and fix1-2
+   * - N5
+     - The script never checked that a spare is free, so a later change would rewire spares in use.
+     - medium
+     - A spare is free only with every input on its cluster's tie nets and its outputs open; others are skipped and
+       counted.
+     - ``tests/metal_spares_taken.sh`` on each metal revision (16 spares in use found)
+   * - N6
+     - The integration notes named two revisions and gave chain lengths and a spare list without the change.
+     - medium
+     - Section Metal revision 1 of the integration notes gives the revisions, the ID, the spares used and the chain
+       that grew.
+     - integration notes
+   * - N7
+     - A host could not tell how to watch the flag without losing a clip, whether draining clears it, or how a write
+       that times out behaves.
+     - low
+     - The interface gives a read, clear and read procedure, separate rows for reset, draining and a time-out, and
+       the ID check.
+     - interface, sections Blend and When requests meet
+   * - N8
+     - The new-path report could not fail.
+     - low
+     - It fails on an untimed endpoint (but a scan input in functional mode) and on negative slack.
+     - ``make signoff-fix1``: the report at a 2 ns pixel period must fail
+   * - N9
+     - Nothing compared `signoff`'s nets_rerouted with the changed nets, or held the supply grid.
+     - medium
+     - ``eco/fix1/check_metal.py``; [frozen] layers holds TopVia1 and TopMetal1.
+     - ``tests/check_metal_bad.sh`` (a held net moved, a cell moved, a supply via dropped)
+   * - N10
+     - The flag's flop took the only load of its cluster's sg13g2_tiehi, which is left without a load.
+     - low
+     - Kept and listed: the tie cell is dont_touch and harmless; its output net is not routed.
+     - runs fix1-1 and fix1-2
+   * - N11
+     - Logic and equivalence had run only on the base revision's patched database.
+     - low
+     - `signoff` runs every check at both metal levels.
+     - runs fix1-1 and fix1-2
+   * - N12
+     - IHP's extra rules are left out at the metal levels, while release 1.1 recorded them clean on both revisions.
+     - low
+     - The extra rules run on both metal revisions as for release 1.1.
+     - run drc-extra-3
+   * - N13
+     - The clock check of the flag's flop passed inverters without counting them.
+     - low
+     - Inversions are counted and must be even.
+     - ``eco/fix1/metal.tcl``
+   * - N14
+     - A clear in the same cycle as a set cannot be pinned to the cycle at the ports: the bench sweeps 70 pairs of a
+       read and a clear across two clipped pixels and checks that each read and the final flag disagree.
+     - low
+     - Kept as a sweep; equivalence proves the next state of the flag's flop against the RTL.
+     - bench run `extremes,flags`; equivalence of `signoff`
+   * - N15
+     - The scan checks accept a splice through any multiplexer on scan_en into any flop without scan, and balance
+       the chains on their stitched lengths, so splices could grow a chain without bound.
+     - low
+     - Kept: one flop is spliced, and the check names it.
+     - ``make check-scan`` and its bad inputs
+   * - N16
+     - The used-spare list is checked for cell, cluster, load and untied input, not for its region and use text.
+     - low
+     - Kept; the metal script writes both from the database.
+     - ``make check-floorplan`` with USED_SPARES and its bad inputs

@@ -11,10 +11,11 @@ function are in the Alrescha-HDR Interface, and the internal structure in the Al
 Revisions
 ---------
 
-Two revisions are delivered. Both are built from the same frozen RTL and have the same pins, outline, macros,
-flops and clock tree. The ECO revision differs from the base revision only in 43 standard cells: 22 resized, 13 moved and 8 buffers added
-(run eco-2). Use the views
-of the revision whose pixel clock your die runs, and never mix the files of the two revisions.
+Four revisions are delivered. The base and ECO revisions are built from the same frozen RTL and have the same pins,
+outline, macros, flops and clock tree. The ECO revision differs from the base revision only in 43 standard cells: 22
+resized, 13 moved and 8 buffers added (run eco-2). Metal revision 1 of each (see Metal revision 1 below) changes
+only signal wires and vias on Metal1 to Metal5 of its start, so it shares every base layer with it. Use the views
+of the revision that your die takes, and never mix the files of two revisions.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +23,37 @@ of the revision whose pixel clock your die runs, and never mix the files of the 
    * - Revision
      - `clk_pix`
      - Sensor mode
+     - ID
      - Built by
      - Views
    * - Base
      - 110 MHz (9.0909 ns)
      - 38 fps
+     - 0x41480001
      - ``make views``
      - build/views/base
    * - ECO
      - 115 MHz (8.6957 ns)
      - 40 fps
+     - 0x41480001
      - ``make eco-views``
      - build/views/eco115
+   * - Base, metal revision 1
+     - 110 MHz
+     - 38 fps
+     - 0x41480101
+     - ``make fix1-views``
+     - build/views/fix1_base
+   * - ECO, metal revision 1
+     - 115 MHz
+     - 40 fps
+     - 0x41480101
+     - ``make fix1-views``
+     - build/views/fix1_eco115
 
 The ECO revision is built on the base revision's routed database and reads the base revision's sign-off
-parasitics, so it can only be built after that sign-off. ``make signoff`` builds both revisions and their views in
-that order.
+parasitics, so it can only be built after that sign-off. Each metal revision starts from its revision's routed
+database. ``make signoff`` builds all four revisions and their views in that order.
 
 Outline and orientation
 -----------------------
@@ -233,7 +249,10 @@ reset synchronizers, so the tester drives both resets directly and changes them 
      - `clk_reg`
      - 332
 
-The lengths are from the base revision's routed layout (run signoff-5); the 40 spare flops are on no chain. ``make check-scan`` traces the chains of
+The lengths are from the base revision's routed layout (run signoff-5); the 40 spare flops are on no chain. In
+both metal revisions chain 5 holds 429 flops: the flag's flop ``spare_c03_dfrbpq_1_0`` stands between
+``u_regs.frame_count[10]`` and ``u_regs.frame_count[9]``, so your tester patterns differ between metal revisions 0
+and 1. ``make check-scan`` traces the chains of
 a layout and prints each chain's length, domain and whether it inverts. Timing budgets of the scan ports are in the
 Alrescha-HDR Specification, section Timing budget.
 
@@ -260,7 +279,8 @@ Each views folder holds the following files.
    * - alrescha_func.sdc, alrescha_shift.sdc
      - constraints of the functional and the scan shift mode
    * - alrescha_spares.csv
-     - the spare cells and their tie cells: instance, cell, role, place, orientation, cluster and region
+     - the spare cells and their tie cells: instance, cell, role (spare, tie, or used by a metal revision), place,
+       orientation, cluster, region and use
 
 The timing models and the functional SDC are written without the ports' driving cell, because a model counts that
 cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. The ECO
@@ -288,6 +308,45 @@ revision's functional SDC is at 115 MHz, and both revisions share the same scan 
 
 The SRAM macro's fast Liberty view is at -55 C, the nearest that the kit offers to the cells' -40 C. SRAM timing in
 every view rests on the kit's Liberty views of the macro.
+
+Metal revision 1
+----------------
+
+Metal revision 1 adds the sticky flag PIX_FLAGS.SPD_CLIP and reads 0x41480101 from ID (Alrescha-HDR Interface,
+sections Blend and Registers). It is made from 16 of the 400 spare cells and three moved pins of existing flops, the
+same on both revisions (runs fix1-1 and fix1-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - spare_c03_dfrbpq_1_0
+     - the flag, on `clk_pix`, reset by the pixel domain's synchronized reset
+   * - spare_c03_nand2_2_0, spare_c03_nor2_2_0
+     - status address 0x02
+   * - spare_c03_nand2_2_1, spare_c01_nand2_2_1, spare_c09_nor2_2_1, spare_c09_inv_2_1
+     - the served write of 1 to 0x02 that clears the flag
+   * - spare_c33_nor2_2_0, spare_c33_inv_2_0, spare_c26_nand2_2_1
+     - the clipped valid pixel in the blend's first stage that sets the flag
+   * - spare_c09_nand2_2_1, spare_c12_nand2_2_1
+     - the flag's next state
+   * - spare_c03_mux2_2_0
+     - scan multiplexer that links the flag into chain 5
+   * - spare_c09_mux2_2_0
+     - the flag into bit 0 of the status read data
+   * - spare_c04_inv_2_0, spare_c04_nand2_2_1
+     - ID bit 8 on a read of ID
+
+The moved pins are D of ``u_regs.pix_rdata[0]``, D of ``u_regs.reg_rdata[8]`` and the scan input of
+``u_regs.frame_count[9]``. The tie cell ``spare_c03_tiehi_0`` has lost its only load. 24 spares of the clusters
+used stay free, and 304 spares in all; the spare list view marks the 16 used. A second metal change must start from
+that list: ``eco/fix1/metal.tcl`` takes a spare as free only while its inputs are on its cluster's tie nets and its
+outputs are open.
+
+Timing, power, IR drop and the clock tree are those of the start revision within the figures of the runs: the
+clock nets keep their wiring, and `clk_pix` skew and insertion are unchanged.
+
 
 Open points
 -----------

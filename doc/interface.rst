@@ -346,7 +346,19 @@ With ZONE_START, ZONE_END and ZONE_SLOPE (16 bits each)::
     w = min(256, ((lpd - ZONE_START) * ZONE_SLOPE) >> 16)    otherwise
     hdr = ((256 - w) * lpd + w * scaled + 128) >> 8
 
-``hdr`` is `hdr_out_data` of the pixel. ZONE_SLOPE should be ``ceil(16777216 / (ZONE_END - ZONE_START))``, so that
+``hdr`` is `hdr_out_data` of the pixel. A pixel whose ``(spd * g) >> 14`` exceeds 1048575, so that ``scaled`` is
+clipped to full scale, sets PIX_FLAGS.SPD_CLIP (metal revision 1), whatever its weight ``w``: the flag tells the host
+that the SPD range was exceeded and that it can shorten the SPD exposure. A scaled sample of exactly 1048575 does
+not set it. Only pixels that reach `hdr_out_data` are counted, so a frame without a clipped pixel leaves the flag as
+it was. The largest normalized SPD sample stays below full scale at a gain of 1.0, so a pixel clips only where the
+mismatch loop has raised its channel's gain. In a frame that breaks the input rules the pixel values are not
+defined, and neither is whether the flag is set.
+
+To watch the flag over frames, read PIX_FLAGS, write 1 to clear it, and read it again once FRAME_COUNT has advanced
+by two. A pixel that clips between your read and your clear is not reported.
+Before you use PIX_FLAGS, check that ID bits 15 to 8 (the metal revision) are 1 or more.
+
+ZONE_SLOPE should be ``ceil(16777216 / (ZONE_END - ZONE_START))``, so that
 the weight reaches 256 at the end of the zone; other values are applied as given.
 
 Configuration
@@ -447,7 +459,7 @@ run during and after a reset for the minimum length.
    * - `rst_pix_n`
      - 3 `clk_reg` periods and 8 `clk_pix` periods, the longer of the two (125 ns)
      - the pixel pipeline and the frame in progress, the mismatch gains (to 1.0), the shadows (to their reset values),
-       the staging register, PIX_ERRORS and FRAME_COUNT
+       the staging register, PIX_ERRORS, PIX_FLAGS and FRAME_COUNT
      - the calibration tables, all register-domain registers and the last snapshot
    * - `rst_reg_n`
      - 4 `clk_reg` periods (167 ns)
@@ -494,3 +506,17 @@ When requests meet
      - waits until the reset ends
    * - PIX_ERRORS write in the cycle an error is detected
      - the new error stays set
+   * - PIX_FLAGS write of 1 to SPD_CLIP in the cycle a clipped pixel is detected
+     - the flag stays set
+   * - PIX_FLAGS read in the cycle a clipped pixel is detected
+     - the read returns the flag as it was before that pixel; the next read returns 1
+   * - PIX_FLAGS read or write while the pixel domain is in reset (STATUS.PIX_IN_RESET is 1)
+     - completes at once without effect: a read returns 0 and STATUS.PIX_ACCESS_FAILED is set. The reset clears the
+       flag
+   * - PIX_FLAGS read or write while draining (STATUS.DRAINING is 1)
+     - completes at once without effect, as above; the flag keeps its value
+   * - PIX_FLAGS write that times out
+     - reported without effect, but if the pixel clock restarts without a pixel reset, the request that the stopped
+       domain holds can still clear the flag, as it can clear PIX_ERRORS
+   * - `rst_reg_n` alone
+     - PIX_FLAGS and PIX_ERRORS keep their values; only `rst_pix_n` clears them

@@ -121,8 +121,8 @@ pins, so the west macro's read data crosses about 800 um, buffered after routing
 A trial placed each bit's gates that read a pin beside that pin, and the register with the rest of its fan-in
 midway between the bit's two pins (run route-6). The enable and select nets of the multiplexer then spanned 700 um
 of the congested rows above the macros, their detailed routes went far around, and the base lost 0.85 ns at 110 MHz.
-The path therefore stays where global placement puts it; ``flow/scripts/calib_read.tcl`` is kept, switched off in
-the flow's settings, for an attempt that keeps those nets short.
+The path therefore stays where global placement puts it. The trial's placement script is not part of the flow, and
+run route-6 names the commit that holds it for an attempt that keeps those nets short.
 
 Mismatch loop
 ~~~~~~~~~~~~~
@@ -515,10 +515,68 @@ clocked by its region's clock, `clk_pix` in the main band and the channel and `c
 the clock tree builder takes it as a sink, so that a fix can use it on a balanced branch without touching the tree.
 Its D is tied low and its RESET_B high. It is not dont_touch, because the tree builder stops on a dont_touch sink.
 It has no scan: a spare holds no function until a fix uses it, and a chain through it would change with the fix.
-The scan checks list the spare flops outside the chains by name and fail on any other flop without scan.
+The scan checks list the spare flops outside the chains by name and fail on any other flop without scan. A spare
+flop that a metal change puts into a chain through a spare multiplexer on `scan_en` counts as a chain member.
 
 The list of spares, with cell, place, orientation, cluster and region, is a hand-off view
 (``build/views/base/alrescha_spares.csv``, written by ``make views``).
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the function of both released revisions in metal only, through the spare cells, from their
+release 1.1 routed databases. Every cell keeps its master, place and orientation, and the power grid stays as
+released. The change:
+
+- A sticky flag, PIX_FLAGS.SPD_CLIP at 0x102 (see the Registers section of the Alrescha-HDR Interface), set by a
+  valid pixel whose scaled SPD sample the blend clips to full scale. It holds across frames until the host writes 1
+  to it or `rst_pix_n` resets it, and a set and a clear in the same cycle leave it set. PIX_ERRORS keeps its
+  meaning and never shows the flag, since host software may read any nonzero PIX_ERRORS as a protocol error.
+- The identity register reads 0x41480101: bits 15 to 8 name the metal revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Logic
+   * - Set
+     - ``u_blend.stage1_valid`` and ``u_blend.stage1_scaled[21:20] != 0``: the first blend stage holds a valid
+       pixel whose ``(spd * g) >> 14`` has a bit above bit 19, which the second stage saturates to 0xFFFFF. The
+       first stage is clocked by the gated pipeline clock, which runs while the stage holds a pixel, so each such
+       pixel sets the flag in one `clk_pix` cycle and the idle gate in blanking sets nothing
+   * - Clear
+     - a status write served in the pixel domain (``serve_status`` and ``tab_we``) to status address 0x02 with
+       write data bit 0 set. The flag's next state is ``(flag and not clear) or set``
+   * - Read
+     - a status read of address 0x02 loads ``{31'b0, flag}`` into ``u_regs.pix_rdata`` in the serving cycle; the
+       read returns through the existing pixel-status crossing. In reset or draining the register side refuses the
+       access as for every pixel-status register
+   * - Reset
+     - asynchronous, by the pixel domain's synchronized reset ``pix_arst_n`` (as the crossing's acknowledge). The
+       flag is in no macro's fan-in, so it needs no synchronous reset
+   * - Clock
+     - ungated `clk_pix`, on the tree as a sink since release 1.1
+   * - Scan
+     - the flag's flop has no scan input. A spare multiplexer on the scan enable puts the flop between two flops
+       of the nearest `clk_pix` chain: in shift its D takes the previous flop's Q, and the next flop's scan input
+       takes the flag. The chain grows by one flop
+   * - Identity
+     - ``reg_rdata[8]`` of the register side takes the ID read decode (a local read of address 0x000) in addition
+       to its old function
+
+The patches to the RTL, the model and the bench are in ``eco/fix1/``; ``make fix1-sources`` applies them to a copy
+of the frozen sources under ``build/fix1/src``, and rtl/ stays as released so that releases 1.0 and 1.1 rebuild
+unchanged. ``make fix1-synth`` synthesizes the patched RTL, the reference of equivalence at the metal levels.
+
+``eco/fix1/metal.tcl`` maps the change onto spare cells of each routed revision. It finds the nets by structure
+from the registers' outputs (the decode of status address bits 7 to 2, the served status access, the ID read decode
+shared by the ID's upper one bits), takes the flag's flop from the nearest main-band or channel cluster and then
+moves each gate to the free spare nearest the mean place of the pins that it joins. It moves only the pins that it
+names as needed and fails on any other. Every net whose pins change is routed again with every other net held as
+special wiring (``eco/fix1/route_held.tcl``); where the router is left with violations, the neighbours that it names
+are freed, never a clock net. The cells, their places, fill, decap and the supply wiring stay as released, and the
+script writes the database, DEF and GDS (see the integration notes, section Metal revision 1, for the cells and
+pins).
 
 Size
 ~~~~

@@ -34,3 +34,38 @@ alrescha_eco115,setup_slack_ns,0.105008
 alrescha_eco115,synth_cells,37423
 alrescha_eco115,timed_endpoints,14916
 alrescha_eco115,wire_length_um,1.80729e+06
+alrescha_eco115_fix1,bench_pixels_per_kcycle,1000
+alrescha_eco115_fix1,bench_workload_end_ns,1.23538e+06
+alrescha_eco115_fix1,bench_workload_start_ns,561649
+alrescha_eco115_fix1,cell_area_um2,574508
+alrescha_eco115_fix1,core_area_um2,2.51976e+06
+alrescha_eco115_fix1,die_area_um2,2.61191e+06
+alrescha_eco115_fix1,eco_touched_cells_pct,0
+alrescha_eco115_fix1,excepted_endpoints,648
+alrescha_eco115_fix1,exceptions,14
+alrescha_eco115_fix1,hold_slack_ns,0.058168
+alrescha_eco115_fix1,max_delays_ns,8
+alrescha_eco115_fix1,outline_aspect,1.60008
+alrescha_eco115_fix1,period_ns,8.6957
+alrescha_eco115_fix1,power_mw,33.7178
+alrescha_eco115_fix1,setup_slack_ns,0.11519
+alrescha_eco115_fix1,synth_cells,37434
+alrescha_eco115_fix1,timed_endpoints,14920
+alrescha_eco115_fix1,wire_length_um,1.81078e+06
+alrescha_fix1,bench_pixels_per_kcycle,1000
+alrescha_fix1,bench_workload_end_ns,1.26455e+06
+alrescha_fix1,bench_workload_start_ns,561649
+alrescha_fix1,cell_area_um2,574268
+alrescha_fix1,core_area_um2,2.51976e+06
+alrescha_fix1,die_area_um2,2.61191e+06
+alrescha_fix1,excepted_endpoints,648
+alrescha_fix1,exceptions,14
+alrescha_fix1,hold_slack_ns,0.058244
+alrescha_fix1,max_delays_ns,8
+alrescha_fix1,outline_aspect,1.60008
+alrescha_fix1,period_ns,9.0909
+alrescha_fix1,power_mw,32.6446
+alrescha_fix1,setup_slack_ns,0.27867
+alrescha_fix1,synth_cells,37434
+alrescha_fix1,timed_endpoints,14920
+alrescha_fix1,wire_length_um,1.81071e+06

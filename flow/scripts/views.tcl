@@ -70,6 +70,18 @@ if {$corner eq "slow"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set regions [floorplan_regions $block]
+    set uses [dict create]
+    if {[info exists ::env(USED_SPARES)]} {
+        set file [open $::env(USED_SPARES)]
+        gets $file
+        while {[gets $file line] >= 0} {
+            if {![regexp {^([^,]+),[^,]+,[^,]+,[^,]+,"([^"]*)",} $line -> name use]} {
+                error "views: unreadable line in $::env(USED_SPARES): $line"
+            }
+            dict set uses $name $use
+        }
+        close $file
+    }
     set rows {}
     foreach inst [$block getInsts] {
         if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} continue
@@ -77,16 +89,25 @@ if {$corner eq "slow"} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set role [expr {[string match *_tie* [$inst getName]] ? "tie" : "spare"}]
-        lappend rows [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] [[$inst getMaster] getName] $role \
+        set use ""
+        if {[dict exists $uses [$inst getName]]} {
+            set role used
+            set use [dict get $uses [$inst getName]]
+            dict unset uses [$inst getName]
+        }
+        lappend rows [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,\"%s\"" [$inst getName] [[$inst getMaster] getName] $role \
             [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient] $cluster \
-            [region_of $regions $x $y]]
+            [region_of $regions $x $y] $use]
+    }
+    if {[dict size $uses]} {
+        error "views: used spares not in the layout: [dict keys $uses]"
     }
     if {[llength $rows] == 0} {
         error "views: no spare cells in the layout"
     }
     set file [open $view_dir/${block_name}_spares.csv w]
     puts $file "# Spare cells of $block_name, written by flow/scripts/views.tcl from the routed database"
-    puts $file "instance,cell,role,x_um,y_um,orientation,cluster,region"
+    puts $file "instance,cell,role,x_um,y_um,orientation,cluster,region,use"
     puts $file [join [lsort $rows] \n]
     close $file
 }
