@@ -210,6 +210,33 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules; extra rules in drc-extra-2)
      - 574,268 and 574,508 um2
+   * - decap-reach-1
+     - 4e7a19b layout
+     - grid resistance from the decap to the flops
+     -
+     -
+     -
+     -
+     -
+     - 0.744 ohm loop, 0.28 ns
+   * - fix1-1, base metal 1
+     - 981815b (patched RTL)
+     - metal change and sign-off, 110 MHz
+     - +0.279 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 574,268 um2, no cell changed
+   * - fix1-2, 115 MHz metal 1
+     - 981815b (patched RTL)
+     - metal change and sign-off, 115 MHz
+     - +0.115 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - 574,508 um2, no cell changed
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -11,7 +11,10 @@ tables.
 
 Two revisions are delivered from the same RTL, pins, outline, macros, flops and clock tree: the base revision at
 110 MHz, and the 115 MHz revision, reached by a timing ECO on the base's routed database that resizes, moves or adds
-43 standard cells. Both carry about 1.06 nF of decap and 400 spare cells for metal-only fixes. The user
+43 standard cells. Both carry about 1.06 nF of decap and 400 spare cells for metal-only fixes. Release 1.2 adds
+metal revision 1 of each: a sticky flag, PIX_FLAGS.SPD_CLIP, that tells the host when the blend clipped a pixel's
+scaled SPD sample to full scale (so that it can shorten the SPD exposure), and an ID that names the metal revision
+(0x41480101). It is made in metal only, from 16 spare cells, on the release 1.1 routed databases. The user
 documentation is in `doc/`: the specification (`doc/specification.rst`), the interface at the ports and registers
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review table
 (`doc/design_review.rst`).
@@ -24,26 +27,30 @@ run `runs/release-2.rst` repeated exactly on a clean checkout of commit 4e7a19b 
 `runs/eco-1.rst`. `alrescha` is one flat level, so its own timing is the flat timing. SRAM figures rest on the kit's
 Liberty views of the macro.
 
-| Target | Specification | Release 1.0 base | Release 1.0, 115 MHz | Release 1.1 base | Release 1.1, 115 MHz |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS | PASS | PASS | PASS |
-| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.273 ns | +0.031 ns | +0.251 ns | +0.105 ns |
-| Setup, fast corner | met | +3.409 ns | +3.224 ns | +3.229 ns | +3.044 ns |
-| Hold, fast and slow corners | met, 50 ps uncertainty | +0.072, +0.299 ns | +0.072, +0.298 ns | +0.058, +0.302 ns | +0.058, +0.302 ns |
-| Scan shift, 25 MHz | met | +5.657 ns setup | the same | +5.658 ns setup, +0.058 ns hold | the same |
-| Placed standard cells (`signoff`'s `placed_cells`, without fill and decap) | about 30,000 logic cells | 39,775 | 39,775 | 40,368 | 40,376 |
-| Decap | the specification's 1.034 nF | none | none | 31,711 cells, 1.061 nF, 0.383 mm2 | the same cells |
-| Spare cells | near 1% | none | none | 400 in 40 clusters, with 120 tie cells | the same |
-| Utilization, routed, cells and macros over the core | 53% at floorplan | 58.1% | 58.2% | 58.5% (73.7% with decap) | 58.5% |
-| Power on the workload | | 31.30 mW | 32.31 mW | 32.65 mW | 33.72 mW |
-| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.053% | 0.055% | 0.075% (0.91 mV) | 0.079% (0.94 mV) |
-| ECO cells touched | at most 4% of the base's functional standard cells | | 40 of 39,775 (0.10%) | | 43 of 39,848 (0.11%): 8 added, 22 resized, 13 moved |
-| `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.132, 0.949 ns | the same | 2.155, 0.940 ns | the same |
-| `clk_pix` skew, slow and fast | 0.6 ns | 0.438, 0.224 ns | 0.439, 0.225 ns | 0.498, 0.238 ns | 0.498, 0.239 ns |
-| DRC, LVS | no marker | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean |
-| Outline | 1.6 to 1 at 53%; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same | the same |
-| Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | the same RTL |
-| Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | | the same | |
+| Target | Specification | Release 1.0 base | Release 1.0, 115 MHz | Release 1.1 base | Release 1.1, 115 MHz | Release 1.2 base, metal 1 | Release 1.2, 115 MHz, metal 1 |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS and the own checks | PASS | PASS | PASS | PASS | PASS | PASS |
+| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.273 ns | +0.031 ns | +0.251 ns | +0.105 ns | +0.279 ns | +0.115 ns |
+| Setup, fast corner | met | +3.409 ns | +3.224 ns | +3.229 ns | +3.044 ns | +3.228 ns | +3.043 ns |
+| Hold, fast and slow corners | met, 50 ps uncertainty | +0.072, +0.299 ns | +0.072, +0.298 ns | +0.058, +0.302 ns | +0.058, +0.302 ns | +0.058, +0.302 ns | +0.058, +0.302 ns |
+| Scan shift, 25 MHz | met | +5.657 ns setup | the same | +5.658 ns setup, +0.058 ns hold | the same | +5.659 ns, +0.058 ns | the same |
+| Placed standard cells (`signoff`'s `placed_cells`, without fill and decap) | about 30,000 logic cells | 39,775 | 39,775 | 40,368 | 40,376 | 40,368 | 40,376 |
+| Decap | the specification's 1.034 nF | none | none | 31,711 cells, 1.061 nF, 0.383 mm2 | the same cells | the same cells | the same cells |
+| Spare cells | near 1% | none | none | 400 in 40 clusters, with 120 tie cells | the same | 16 used, 384 free | 16 used, 384 free |
+| Metal change: pins moved, nets changed and freed, layers changed | metal only, Metal1 to Metal5 | | | | | 3 pins; 41 nets changed, 5 freed (46 rerouted); Metal1 to Metal5 and Via1 to Via4 | the same |
+| Utilization, routed, cells and macros over the core | 53% at floorplan | 58.1% | 58.2% | 58.5% (73.7% with decap) | 58.5% | 58.5% | 58.5% |
+| Power on the workload | | 31.30 mW | 32.31 mW | 32.65 mW | 33.72 mW | 32.64 mW | 33.72 mW |
+| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.053% | 0.055% | 0.075% (0.91 mV) | 0.079% (0.94 mV) | 0.075% | 0.079% |
+| ECO cells touched | at most 4% of the base's functional standard cells | | 40 of 39,775 (0.10%) | | 43 of 39,848 (0.11%): 8 added, 22 resized, 13 moved | 0 | 0 |
+| `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.132, 0.949 ns | the same | 2.155, 0.940 ns | the same | the same | the same |
+| `clk_pix` skew, slow and fast | 0.6 ns | 0.438, 0.224 ns | 0.439, 0.225 ns | 0.498, 0.238 ns | 0.498, 0.239 ns | 0.498, 0.238 ns | 0.498, 0.239 ns |
+| DRC, LVS | no marker | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean | clean |
+| Outline | 1.6 to 1 at 53%; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same | the same | the same | the same |
+| Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | the same RTL | 1000 per 1000 | the same RTL |
+| Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | | the same | | 12 runs on the patched RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | the same |
+
+Release 1.2 figures come from `runs/fix1-1.rst` and `runs/fix1-2.rst` (`eco/fix1/metal.tcl`, `signoff` in full and
+the own checks in the working build folder at commit 981815b, on the release 1.1 layouts).
 
 The earliest `clk_pix` sink of release 1.1 is a spare flop, so the skew figure counts the spares' short branches.
 IHP's extra DRC rules on release 1.1 are in `runs/drc-extra-2.rst`.
@@ -64,10 +71,24 @@ The calibration table's host read is no longer the worst path of the 115 MHz rev
 placed it by the macro pins cost 0.85 ns at 110 MHz and was not kept (`runs/route-6.rst`); what limits that path is
 in `runs/timing-115-2.rst`.
 
+### Metal change 1 of release 1.2
+
+The flag and the new ID are patches of the frozen RTL, model and bench (`eco/fix1/*.patch`); `rtl/` stays as
+released, so that the release 1.1 levels still build and sign off from it unchanged. `eco/fix1/metal.tcl` maps the
+change onto 16 spare cells of each routed revision: 7 NAND, 3 NOR, 3 inverters, 2 multiplexers (one links the flag
+into scan chain 5) and the spare flop of cluster spare_c03 on `clk_pix`. It moves three pins of existing flops (D
+of `u_regs.pix_rdata[0]` and `u_regs.reg_rdata[8]`, and the scan input of `u_regs.frame_count[9]`), prints them and
+fails on any other. `eco/fix1/route_held.tcl` routes the 41 changed nets with every other net held as special
+wiring and frees 5 neighbours, none a clock net, where the router is left with violations. No cell is added, removed,
+resized or moved, and only Metal1 to Metal5 and Via1 to Via4 change. The levels `alrescha_fix1` (110 MHz) and
+`alrescha_eco115_fix1` (115 MHz) hold the start's base layers, ports, pins, pin order, outline, clock tree and the
+TopMetal1 supply straps, and compare the netlist with the synthesized patched RTL.
+
 ## Releases
 
 Each release is named by its commit. To rebuild a release, check out its commit into a clean folder with `build/`
-empty or missing, and run:
+empty or missing, and run `make signoff`, then the release bars at each of its levels. For releases 1.0 (085951a)
+and 1.1 (4e7a19b):
 
 ```
 make signoff
@@ -75,14 +96,24 @@ signoff run signoff/alrescha.toml --release --out build/signoff/release_base
 signoff run signoff/alrescha_eco115.toml --release --out build/signoff/release_eco115
 ```
 
+Release 1.2 builds and signs off all four levels with the same `make signoff`, and adds:
+
+```
+signoff run signoff/alrescha_fix1.toml --release --out build/signoff/release_fix1
+signoff run signoff/alrescha_eco115_fix1.toml --release --out build/signoff/release_eco115_fix1
+```
+
 | Release | Commit | Content | Record |
 |---|---|---|---|
 | 1.0 | 085951a | base at 110 MHz, ECO round 1 to 115 MHz | `runs/release-1.rst` |
 | 1.1 | 4e7a19b | decap, spare cells, three ECO rounds to 115 MHz | `runs/release-2.rst` |
+| 1.2 | 981815b | metal revision 1 of both (SPD clip flag, ID 0x41480101), release 1.1 layouts unchanged | `runs/release-3.rst` |
 
-`make signoff` leaves the views of both revisions in `build/views/base` and `build/views/eco115`, the spare list
-among them. The routed base database that `make` builds is the start of the ECO rounds; the flow repeats exactly at
-its fixed 8 threads, and a change to the base layout restarts the rounds.
+`make signoff` leaves the views of all four revisions in `build/views/base`, `build/views/eco115`,
+`build/views/fix1_base` and `build/views/fix1_eco115`, the spare list among them (the metal revisions mark the
+used spares). The routed base database that `make` builds is the start of the ECO rounds and of the base's metal
+revision; the flow repeats exactly at its fixed 8 threads, and a change to the base layout restarts every later
+stage.
 
 ## Required tools
 
@@ -99,12 +130,14 @@ make ci
 ```
 
 `make ci` (also run by `.ci/run`) runs `signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants`,
-the clock-gate check, the full-size frame without an end of frame, the table-write check's bad-input test, synthesis
+the same function checks on the patched RTL of metal revision 1 (`signoff/alrescha_fix1.toml`), the clock-gate check
+on both RTLs, the full-size frame without an end of frame, the table-write check's bad-input test, synthesis
 and the flow through placement, the constraint check of the placed design, `signoff run --early` on the placed
 database at both levels, the floorplan and scan checks (spare cells included), the macro fan-in reset check and the
-four-state reset check, each project check together with a test that shows it failing on a bad input. The decap
+four-state reset check and the metal script's pin guard, each project check together with a test that shows it
+failing on a bad input. The decap
 check needs a routed database and runs in `make signoff`, not in CI. It ends with a line
-`N passed, M failed`. On a clean clone of commit 4e7a19b it gave 19 passed, 0 failed in 11 minutes.
+`N passed, M failed`. On a clean clone of commit 981815b with an empty HOME it gave 23 passed, 0 failed in 12 min 40 s, run beside the release build.
 
 ## Make targets
 
@@ -119,12 +152,18 @@ check needs a routed database and runs in `make signoff`, not in CI. It ends wit
 | `check-floorplan`, `check-constraints`, `check-clock`, `check-scan`, `check-clock-gate`, `check-frozen-cells` | the project's own checks of the targets that `signoff` does not measure; `check-floorplan` holds the spare cells to their plan, and with `ROUTED_DB` set the decap too |
 | `decap-capacitance` | the capacitance of the kit's decap cells by AC analysis in ngspice |
 | `bench-extra` | the sign-off bench's full-size frame without an end of frame |
-| `signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at both levels |
+| `fix1-sources`, `fix1-synth` | the patched copy of the RTL, model and bench under `build/fix1/src`, and its synthesis |
+| `fix1`, `fix1-views` | metal change 1 on both routed revisions (`eco/fix1/metal.tcl`), and their views |
+| `signoff-fix1` | `signoff` in full at both metal levels, with the own checks, the metal and layer comparisons against the start, the new paths at each corner and mode, and their bad inputs |
+| `test-metal-pins` | the metal script refusing a pin move that the change does not need |
+| `signoff` | all four revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at every level |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 `signoff/alrescha_extra_drc.toml` and `signoff/alrescha_eco115_extra_drc.toml` run IHP's extra DRC rules on each
 revision (about an hour), and
-`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block.
+`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block. `signoff/alrescha_fix1_extra_drc.toml`
+and `signoff/alrescha_eco115_fix1_extra_drc.toml` run the extra rules on the metal revisions. `scripts/decap_reach.tcl`
+gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`; its solver needs Python's numpy).
 
 ## Closed and open
 
@@ -145,12 +184,24 @@ Closed:
   (seen on spare cells that global connection skips once they are dont_touch).
 - IR drop from the die's assumed TopMetal2 straps (Alrescha-HDR Specification, section IR drop), and IHP's extra
   DRC rules on both revisions of release 1.1, clean, outside the release bars (`runs/drc-extra-2.rst`).
+- Metal change 1 on both revisions (`runs/fix1-1.rst`, `runs/fix1-2.rst`): SIGNOFF PASS at `alrescha_fix1` and
+  `alrescha_eco115_fix1` with every own check, 16 spares used, 3 pins moved, 46 nets rerouted, every other net,
+  cell, fill, decap and supply wire equal to release 1.1; bench tests of the flag and the ID on the patched RTL,
+  written from the specification, in CI. Review rows M1 to M5 and N1 to N16 (`doc/design_review.rst`).
+- The decap reach: 0.744 ohm from the channel's decap to the main band's flops, 0.28 ns against the 1.11 ns window
+  (`runs/decap-reach-1.rst`).
+- The calibration read placement script, never run by the released flow, is removed (commit 4e7a19b holds it), and
+  scripts open with a title only.
 
 Open:
 
 - The calibration table's host read path stays where global placement puts it. Placing it by the macro pins cost
   0.85 ns at 110 MHz (`runs/route-6.rst`); the path's limits are in `runs/timing-115-2.rst`. It passes at 115 MHz
   after the ECO with the block's margin.
+- Metal change 1 routes every existing net that gains a load whole again (about 20 released nets; `pix_arst_n` grew
+  from 799 to 1025 um), since the router cannot add a branch to a kept wire; timing is met at every corner. The
+  neighbours freed are those the router names, not a proven minimum. The tie cell spare_c03_tiehi_0 is left without
+  a load. The decap reach leaves out the decap cells' series resistance and the grid's inductance.
 - `signoff`'s mutants 15 (a clock gate held open) and 104 (a valid flag reset to 1) still survive in its own
   mutants check, whose bars are met with them. The own clock-gate check catches both on the RTL only.
 - The IR drop rests on the assumed die straps (150 um per net). The die's own drop from its pads adds to it.
