@@ -237,6 +237,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 574,508 um2, no cell changed
+   * - drc-extra-3
+     - 981815b layouts
+     - IHP's extra rules on both metal revisions
+     -
+     -
+     -
+     -
+     - 0 (KLayout, 862 rules each)
+     -
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -44,7 +44,7 @@ Liberty views of the macro.
 | ECO cells touched | at most 4% of the base's functional standard cells | | 40 of 39,775 (0.10%) | | 43 of 39,848 (0.11%): 8 added, 22 resized, 13 moved | 0 | 0 |
 | `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.132, 0.949 ns | the same | 2.155, 0.940 ns | the same | the same | the same |
 | `clk_pix` skew, slow and fast | 0.6 ns | 0.438, 0.224 ns | 0.439, 0.225 ns | 0.498, 0.238 ns | 0.498, 0.239 ns | 0.498, 0.238 ns | 0.498, 0.239 ns |
-| DRC, LVS | no marker | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean | clean |
+| DRC, LVS | no marker | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean |
 | Outline | 1.6 to 1 at 53%; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same | the same | the same | the same |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | the same RTL | 1000 per 1000 | the same RTL |
 | Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | | the same | | 12 runs on the patched RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | the same |
@@ -187,7 +187,8 @@ Closed:
 - Metal change 1 on both revisions (`runs/fix1-1.rst`, `runs/fix1-2.rst`): SIGNOFF PASS at `alrescha_fix1` and
   `alrescha_eco115_fix1` with every own check, 16 spares used, 3 pins moved, 46 nets rerouted, every other net,
   cell, fill, decap and supply wire equal to release 1.1; bench tests of the flag and the ID on the patched RTL,
-  written from the specification, in CI. Review rows M1 to M5 and N1 to N16 (`doc/design_review.rst`).
+  written from the specification, in CI. Review rows M1 to M5 and N1 to N16 (`doc/design_review.rst`). IHP's extra
+  DRC rules are clean on both metal revisions (`runs/drc-extra-3.rst`).
 - The decap reach: 0.744 ohm from the channel's decap to the main band's flops, 0.28 ns against the 1.11 ns window
   (`runs/decap-reach-1.rst`).
 - The calibration read placement script, never run by the released flow, is removed (commit 4e7a19b holds it), and
