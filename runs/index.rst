@@ -237,6 +237,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 574,508 um2, no cell changed
+   * - release-3, four levels
+     - 981815b
+     - sign-off and release bars, 110 and 115 MHz, metal revisions 0 and 1
+     - +0.251, +0.105, +0.279, +0.115 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0 (KLayout, main rules; extra rules in drc-extra-2 and drc-extra-3)
+     - DEFs equal to release 1.1 and to runs fix1-1 and fix1-2
    * - drc-extra-3
      - 981815b layouts
      - IHP's extra rules on both metal revisions

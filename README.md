@@ -50,7 +50,10 @@ Liberty views of the macro.
 | Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | | the same | | 12 runs on the patched RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | the same |
 
 Release 1.2 figures come from `runs/fix1-1.rst` and `runs/fix1-2.rst` (`eco/fix1/metal.tcl`, `signoff` in full and
-the own checks in the working build folder at commit 981815b, on the release 1.1 layouts).
+the own checks in the working build folder at commit 981815b, on the release 1.1 layouts), which the release run
+`runs/release-3.rst` repeated exactly on a clean checkout of 981815b: SIGNOFF PASS and the release bars at all four
+levels, DEFs of the release 1.1 levels equal to release 1.1's and of the metal levels equal to the working runs.
+Commits after 981815b change only run records, documents and the README.
 
 The earliest `clk_pix` sink of release 1.1 is a spare flop, so the skew figure counts the spares' short branches.
 IHP's extra DRC rules on release 1.1 are in `runs/drc-extra-2.rst`.
