@@ -132,11 +132,9 @@ FORCE:
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
-include flow/fix1.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
-# ECO rounds to 115 MHz on the base's routed database, signoff and the own checks at that level, and last the metal
-# change on both routed revisions with signoff and the own checks at both metal levels.
+# ECO rounds to 115 MHz on the base's routed database, signoff and the own checks at that level.
 # signoff's figures are recorded only by hand, with RECORD=--record.
 .PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
@@ -146,7 +144,6 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-fix1 || status=1; \
 	exit $$status
 
 signoff-base: gds views

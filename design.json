@@ -43,7 +43,7 @@
       "+test=edges +seed=8",
       "+test=errors +seed=9",
       "+test=config +seed=10",
-      "+test=extremes +seed=11",
+      "+test=extremes,flags +seed=11",
       "+test=loop +seed=12"
     ]
   },

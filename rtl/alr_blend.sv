@@ -14,7 +14,8 @@ module alr_blend (
   output logic        out_valid,
   output logic [3:0]  out_marker,
   output logic [19:0] out_hdr,
-  output logic        busy
+  output logic        busy,
+  output logic        spd_clip
 );
 
   // Scale the SPD sample and place the LPD sample in the zone
@@ -87,5 +88,8 @@ module alr_blend (
   end
 
   assign busy = stage1_valid || stage2_valid || out_valid;
+
+  // Report a valid pixel whose scaled SPD sample is clipped to full scale
+  assign spd_clip = stage1_valid && (stage1_scaled[21:20] != 2'd0);
 
 endmodule

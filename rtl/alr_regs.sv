@@ -29,10 +29,11 @@ module alr_regs (
   input  logic [31:0] tab_rdata,
   input  logic [8:0]  pix_error_set,
   input  logic        pix_frame_sent,
-  input  logic [63:0] pix_gains
+  input  logic [63:0] pix_gains,
+  input  logic        pix_clip_set
 );
 
-  localparam logic [31:0] BLOCK_ID         = 32'h4148_0001;
+  localparam logic [31:0] BLOCK_ID         = 32'h4148_0002;
   localparam logic        LOOP_ENABLE_INIT = 1'b1;
   localparam logic [11:0] KNEE_INIT        = 12'hF00;
   localparam logic [15:0] DCG_RATIO_INIT   = 16'h1000;
@@ -56,6 +57,7 @@ module alr_regs (
 
   localparam logic [7:0]  PIX_ERRORS       = 8'h00;
   localparam logic [7:0]  FRAME_COUNT      = 8'h01;
+  localparam logic [7:0]  PIX_FLAGS        = 8'h02;
   localparam logic [7:0]  GAIN0            = 8'h04;
   localparam logic [7:0]  GAIN1            = 8'h05;
   localparam logic [7:0]  GAIN2            = 8'h06;
@@ -387,6 +389,7 @@ module alr_regs (
 
   logic [8:0]  pix_errors;
   logic [15:0] frame_count;
+  logic        spd_clipped;
 
   logic        staging_valid;
   logic        stage_loop_enable;
@@ -496,6 +499,7 @@ module alr_regs (
     case (tab_addr[7:0])
       PIX_ERRORS:  status_rdata = {23'd0, pix_errors};
       FRAME_COUNT: status_rdata = {16'd0, frame_count};
+      PIX_FLAGS:   status_rdata = {31'd0, spd_clipped};
       GAIN0:       status_rdata = {16'd0, pix_gains[15:0]};
       GAIN1:       status_rdata = {16'd0, pix_gains[31:16]};
       GAIN2:       status_rdata = {16'd0, pix_gains[47:32]};
@@ -525,6 +529,20 @@ module alr_regs (
     end else begin
       pix_errors  <= (pix_errors & ~errors_cleared) | pix_error_set;
       frame_count <= frame_count + {15'd0, pix_frame_sent};
+    end
+  end
+
+  // Hold the SPD clip flag until the host clears it
+  // A clipped pixel in the cycle of the clear sets the flag again.
+  logic clip_cleared;
+
+  assign clip_cleared = serve_status && tab_we && (tab_addr[7:0] == PIX_FLAGS) && tab_wdata[0];
+
+  always_ff @(posedge clk_pix or negedge pix_arst_n) begin
+    if (!pix_arst_n) begin
+      spd_clipped <= 1'b0;
+    end else begin
+      spd_clipped <= (spd_clipped && !clip_cleared) || pix_clip_set;
     end
   end
 

@@ -84,6 +84,8 @@ module alrescha #(
   logic        pix_frame_sent;
   logic [63:0] pix_gains;
 
+  logic blend_spd_clip;
+
   alr_regs u_regs (
     .clk_reg         (clk_reg),
     .reg_arst_n      (reg_arst_n),
@@ -111,7 +113,8 @@ module alrescha #(
     .tab_rdata       (tab_rdata),
     .pix_error_set   (pix_error_set),
     .pix_frame_sent  (pix_frame_sent),
-    .pix_gains       (pix_gains)
+    .pix_gains       (pix_gains),
+    .pix_clip_set    (blend_spd_clip)
   );
 
   // Input stage
@@ -398,7 +401,8 @@ module alrescha #(
     .out_valid  (blend_valid),
     .out_marker (blend_marker),
     .out_hdr    (blend_hdr),
-    .busy       (blend_busy)
+    .busy       (blend_busy),
+    .spd_clip   (blend_spd_clip)
   );
 
   // Output stage

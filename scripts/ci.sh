@@ -38,10 +38,7 @@ kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 export LIBERTY="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
 
 step function signoff_step signoff/alrescha.toml build/ci/function --only lock,design,bench,coverage,mutants
-step fix1-sources make fix1-sources
-step function-fix1 signoff_step signoff/alrescha_fix1.toml build/ci/function_fix1 --only design,bench,coverage,mutants
 step clock-gate make check-clock-gate
-step clock-gate-fix1 scripts/check_clock_gate.sh build/fix1/src/rtl build/ci/clock_gate_fix1
 step test-clock-gate make test-check-clock-gate
 step bench-extra make bench-extra
 step test-bench-table-write make test-bench-table-write
@@ -53,7 +50,6 @@ step early-eco115 signoff_step signoff/alrescha_eco115.toml build/ci/early_eco11
 step test-frozen-cells tests/check_frozen_cells_bad.sh build/flow/place.odb
 step floorplan make check-floorplan
 step test-floorplan make test-check-floorplan
-step test-metal-pins tests/metal_pins_bad.sh build/flow/place.odb
 step scan scripts/check_scan_shift.sh build/flow/place.odb
 step test-scan tests/check_scan_shift_bad.sh build/flow/place.odb
 step macro-reset env NETLIST=$netlist sta -no_splash -exit scripts/check_macro_reset.tcl

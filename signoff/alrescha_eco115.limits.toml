@@ -82,3 +82,8 @@ max = 1.62
 figure = "eco_touched_cells_pct"
 value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed - 520)"
 max = 4
+
+# power of sustained video: the bench's video frames, without the table load before them
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
