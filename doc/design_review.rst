@@ -7,8 +7,10 @@ to R9 are that review. Rows S1 to S5 come from a second review of the plan, and 
 of the architecture, each reviewed the same way. Rows L1 to L4 come from the review of release 1.0 read as a block
 that a chip team takes over for tapeout. Rows M1 to M5 come from the review of the plan of metal change 1, and rows
 N1 to N13 from a second review of that change once its mapping onto spare cells was known, before its script was
-final; rows N14 to N16 are weaknesses that its tests left. The last column names the bench run, assertion, script or run
-record that covers the row. Bench runs are the `+test=` names of the top-level testbench.
+final; rows N14 to N16 are weaknesses that its tests left. The last column names the bench run, assertion, script or
+run record that covers the row. Bench runs are the `+test=` names of the top-level testbench. Rows M1 to N16 are the
+record of release 1.2, and the scripts, tests, make targets and metal levels that their last column names are in that
+release's commit, 981815b, where runs fix1-1 and fix1-2 were made.
 
 .. list-table::
    :header-rows: 1

@@ -11,11 +11,11 @@ function are in the Alrescha-HDR Interface, and the internal structure in the Al
 Revisions
 ---------
 
-Four revisions are delivered. The base and ECO revisions are built from the same frozen RTL and have the same pins,
-outline, macros, flops and clock tree. The ECO revision differs from the base revision only in 43 standard cells: 22
-resized, 13 moved and 8 buffers added (run eco-2). Metal revision 1 of each (see Metal revision 1 below) changes
-only signal wires and vias on Metal1 to Metal5 of its start, so it shares every base layer with it. Use the views
-of the revision that your die takes, and never mix the files of two revisions.
+Revision B of the block is delivered at two speeds, as a base and an ECO revision built from the same RTL with the
+same pins, outline, macros, flops and clock tree. The base revision runs at 110 MHz. The ECO revision runs at 115 MHz
+and differs from the base revision only in the standard cells that a timing ECO resizes, moves or adds on the base's
+routed database. Both read 0x41480002 from ID. Use the views of the revision that your die takes, and never mix the
+files of two revisions.
 
 .. list-table::
    :header-rows: 1
@@ -29,31 +29,43 @@ of the revision that your die takes, and never mix the files of two revisions.
    * - Base
      - 110 MHz (9.0909 ns)
      - 38 fps
-     - 0x41480001
+     - 0x41480002
      - ``make views``
      - build/views/base
    * - ECO
      - 115 MHz (8.6957 ns)
      - 40 fps
-     - 0x41480001
+     - 0x41480002
      - ``make eco-views``
      - build/views/eco115
-   * - Base, metal revision 1
-     - 110 MHz
-     - 38 fps
-     - 0x41480101
-     - ``make fix1-views``
-     - build/views/fix1_base
-   * - ECO, metal revision 1
-     - 115 MHz
-     - 40 fps
-     - 0x41480101
-     - ``make fix1-views``
-     - build/views/fix1_eco115
 
 The ECO revision is built on the base revision's routed database and reads the base revision's sign-off
-parasitics, so it can only be built after that sign-off. Each metal revision starts from its revision's routed
-database. ``make signoff`` builds all four revisions and their views in that order.
+parasitics, so it can only be built after that sign-off. ``make signoff`` builds both revisions and their views in
+that order. Revision B's sign-off figures are in the README, section Targets and results. Figures in these notes
+that name a run (signoff-5, eco-2) are those of release 1.1 and stand until revision B's run records replace them.
+
+Earlier releases are rebuilt from their commits with ``make signoff``, and each commit holds the integration notes
+of its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Revisions
+     - ID
+   * - 1.0
+     - 085951a
+     - base, ECO
+     - 0x41480001
+   * - 1.1
+     - 4e7a19b
+     - base, ECO
+     - 0x41480001
+   * - 1.2
+     - 981815b
+     - base, ECO, and metal revision 1 of each
+     - 0x41480001, metal revision 1 0x41480101
 
 Outline and orientation
 -----------------------
@@ -249,12 +261,11 @@ reset synchronizers, so the tester drives both resets directly and changes them 
      - `clk_reg`
      - 332
 
-The lengths are from the base revision's routed layout (run signoff-5); the 40 spare flops are on no chain. In
-both metal revisions chain 5 holds 429 flops: the flag's flop ``spare_c03_dfrbpq_1_0`` stands between
-``u_regs.frame_count[10]`` and ``u_regs.frame_count[9]``, so your tester patterns differ between metal revisions 0
-and 1. ``make check-scan`` traces the chains of
-a layout and prints each chain's length, domain and whether it inverts. Timing budgets of the scan ports are in the
-Alrescha-HDR Specification, section Timing budget.
+The lengths are from the routed base revision of release 1.1 (run signoff-5). The 40 spare flops are on no chain. In
+revision B the flop of the SPD clip flag (``u_regs.spd_clipped``) is an ordinary scan flop, which the flow puts in a
+`clk_pix` chain like any other, so take your tester patterns from the views of the revision that your die takes.
+``make check-scan`` traces the chains of a layout and prints each chain's length, domain and whether it inverts.
+Timing budgets of the scan ports are in the Alrescha-HDR Specification, section Timing budget.
 
 Views
 -----
@@ -309,44 +320,13 @@ revision's functional SDC is at 115 MHz, and both revisions share the same scan 
 The SRAM macro's fast Liberty view is at -55 C, the nearest that the kit offers to the cells' -40 C. SRAM timing in
 every view rests on the kit's Liberty views of the macro.
 
-Metal revision 1
-----------------
+Metal revision 1 of release 1.2
+-------------------------------
 
-Metal revision 1 adds the sticky flag PIX_FLAGS.SPD_CLIP and reads 0x41480101 from ID (Alrescha-HDR Interface,
-sections Blend and Registers). It is made from 16 of the 400 spare cells and three moved pins of existing flops, the
-same on both revisions (runs fix1-1 and fix1-2).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - spare_c03_dfrbpq_1_0
-     - the flag, on `clk_pix`, reset by the pixel domain's synchronized reset
-   * - spare_c03_nand2_2_0, spare_c03_nor2_2_0
-     - status address 0x02
-   * - spare_c03_nand2_2_1, spare_c01_nand2_2_1, spare_c09_nor2_2_1, spare_c09_inv_2_1
-     - the served write of 1 to 0x02 that clears the flag
-   * - spare_c33_nor2_2_0, spare_c33_inv_2_0, spare_c26_nand2_2_1
-     - the clipped valid pixel in the blend's first stage that sets the flag
-   * - spare_c09_nand2_2_1, spare_c12_nand2_2_1
-     - the flag's next state
-   * - spare_c03_mux2_2_0
-     - scan multiplexer that links the flag into chain 5
-   * - spare_c09_mux2_2_0
-     - the flag into bit 0 of the status read data
-   * - spare_c04_inv_2_0, spare_c04_nand2_2_1
-     - ID bit 8 on a read of ID
-
-The moved pins are D of ``u_regs.pix_rdata[0]``, D of ``u_regs.reg_rdata[8]`` and the scan input of
-``u_regs.frame_count[9]``. The tie cell ``spare_c03_tiehi_0`` has lost its only load. 24 spares of the clusters
-used stay free, and 304 spares in all; the spare list view marks the 16 used. A second metal change must start from
-that list: ``eco/fix1/metal.tcl`` takes a spare as free only while its inputs are on its cluster's tie nets and its
-outputs are open.
-
-Timing, power, IR drop and the clock tree are those of the start revision within the figures of the runs: the
-clock nets keep their wiring, and `clk_pix` skew and insertion are unchanged.
-
+Release 1.2 (commit 981815b) added the SPD clip flag and ID 0x41480101 to both revisions of release 1.1 in metal
+only, from 16 spare cells and three moved pins of existing flops on each routed revision. Its flag flop was a spare
+flop spliced into chain 5 through a spare multiplexer, which made that chain 429 flops long. Revision B has the
+flag in its RTL and leaves all 400 spare cells free.
 
 Open points
 -----------

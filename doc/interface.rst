@@ -347,16 +347,17 @@ With ZONE_START, ZONE_END and ZONE_SLOPE (16 bits each)::
     hdr = ((256 - w) * lpd + w * scaled + 128) >> 8
 
 ``hdr`` is `hdr_out_data` of the pixel. A pixel whose ``(spd * g) >> 14`` exceeds 1048575, so that ``scaled`` is
-clipped to full scale, sets PIX_FLAGS.SPD_CLIP (metal revision 1), whatever its weight ``w``: the flag tells the host
-that the SPD range was exceeded and that it can shorten the SPD exposure. A scaled sample of exactly 1048575 does
-not set it. Only pixels that reach `hdr_out_data` are counted, so a frame without a clipped pixel leaves the flag as
-it was. The largest normalized SPD sample stays below full scale at a gain of 1.0, so a pixel clips only where the
-mismatch loop has raised its channel's gain. In a frame that breaks the input rules the pixel values are not
-defined, and neither is whether the flag is set.
+clipped to full scale, sets PIX_FLAGS.SPD_CLIP, whatever its weight ``w``: the flag tells the host that the SPD range
+was exceeded and that it can shorten the SPD exposure. A scaled sample of exactly 1048575 does not set it. Only
+pixels that reach `hdr_out_data` are counted, so a frame without a clipped pixel leaves the flag as it was. The
+largest normalized SPD sample stays below full scale at a gain of 1.0, so a pixel clips only where the mismatch loop
+has raised its channel's gain. In a frame that breaks the input rules the pixel values are not defined, and neither
+is whether the flag is set.
 
 To watch the flag over frames, read PIX_FLAGS, write 1 to clear it, and read it again once FRAME_COUNT has advanced
 by two. A pixel that clips between your read and your clear is not reported.
-Before you use PIX_FLAGS, check that ID bits 15 to 8 (the metal revision) are 1 or more.
+This block reads 0x41480002 from ID. Releases 1.0 and 1.1 (ID 0x41480001) have no PIX_FLAGS and read it as 0, so
+if your software must also drive them, read ID first and use the flag only where ID is not 0x41480001.
 
 ZONE_SLOPE should be ``ceil(16777216 / (ZONE_END - ZONE_START))``, so that
 the weight reaches 256 at the end of the zone; other values are applied as given.

@@ -135,6 +135,42 @@ two cycles earlier. The second stage holds the only carry-propagate adder, the s
 register. The four accumulators are selected by row and column parity. Global placement puts the loop in the main
 band, without a group or region of its own.
 
+SPD clip flag
+~~~~~~~~~~~~~
+
+The blend saturates the scaled SPD sample at full scale (0xFFFFF). A valid pixel whose sample is clipped sets the
+sticky flag PIX_FLAGS.SPD_CLIP at 0x102 (see the Registers section of the Alrescha-HDR Interface), which tells the
+host that the SPD range was exceeded. The flag holds across frames until the host writes 1 to it or `rst_pix_n`
+resets it. It has a register of its own, and PIX_ERRORS never shows it, because host software may take any nonzero
+PIX_ERRORS as a protocol error. The flag is the flop ``u_regs.spd_clipped``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Logic
+   * - Set
+     - the first blend stage holds a valid pixel whose ``(spd * g) >> 14`` has a bit above bit 19, which the second
+       stage saturates (``u_blend.stage1_valid`` and ``u_blend.stage1_scaled[21:20] != 0``). The stage is clocked
+       by the gated pipeline clock, which runs while it holds a pixel, so each clipped pixel sets the flag in one
+       `clk_pix` cycle and blanking sets nothing
+   * - Clear
+     - a status write served in the pixel domain (``serve_status`` and ``tab_we``) to status address 0x02 with write
+       data bit 0 set. The next state is ``(flag and not clear) or set``, so a set in the cycle of a clear wins
+   * - Read
+     - a status read of address 0x02 returns ``{31'b0, flag}`` through the pixel-status crossing, as every
+       pixel-status register does. In reset or while draining, the register side refuses the access
+   * - Reset
+     - asynchronous, by the pixel domain's synchronized reset ``pix_arst_n``, like the crossing's acknowledge. The
+       flag is in no macro's fan-in, so it needs no synchronous reset. `rst_reg_n` leaves it as it is
+   * - Clock
+     - `clk_pix`, not gated
+   * - Scan
+     - an ordinary scan flop of the `clk_pix` domain, replaced and stitched into a chain by the flow like any other
+
+Release 1.2 made the same flag, with ID 0x41480101, in metal only from 16 spare cells of each routed revision of
+release 1.1. That release is rebuilt from its commit, 981815b.
+
 Clocks, resets and test
 -----------------------
 
@@ -520,63 +556,6 @@ flop that a metal change puts into a chain through a spare multiplexer on `scan_
 
 The list of spares, with cell, place, orientation, cluster and region, is a hand-off view
 (``build/views/base/alrescha_spares.csv``, written by ``make views``).
-
-Metal revision 1
-~~~~~~~~~~~~~~~~
-
-Release 1.2 changes the function of both released revisions in metal only, through the spare cells, from their
-release 1.1 routed databases. Every cell keeps its master, place and orientation, and the power grid stays as
-released. The change:
-
-- A sticky flag, PIX_FLAGS.SPD_CLIP at 0x102 (see the Registers section of the Alrescha-HDR Interface), set by a
-  valid pixel whose scaled SPD sample the blend clips to full scale. It holds across frames until the host writes 1
-  to it or `rst_pix_n` resets it, and a set and a clear in the same cycle leave it set. PIX_ERRORS keeps its
-  meaning and never shows the flag, since host software may read any nonzero PIX_ERRORS as a protocol error.
-- The identity register reads 0x41480101: bits 15 to 8 name the metal revision.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Logic
-   * - Set
-     - ``u_blend.stage1_valid`` and ``u_blend.stage1_scaled[21:20] != 0``: the first blend stage holds a valid
-       pixel whose ``(spd * g) >> 14`` has a bit above bit 19, which the second stage saturates to 0xFFFFF. The
-       first stage is clocked by the gated pipeline clock, which runs while the stage holds a pixel, so each such
-       pixel sets the flag in one `clk_pix` cycle and the idle gate in blanking sets nothing
-   * - Clear
-     - a status write served in the pixel domain (``serve_status`` and ``tab_we``) to status address 0x02 with
-       write data bit 0 set. The flag's next state is ``(flag and not clear) or set``
-   * - Read
-     - a status read of address 0x02 loads ``{31'b0, flag}`` into ``u_regs.pix_rdata`` in the serving cycle; the
-       read returns through the existing pixel-status crossing. In reset or draining the register side refuses the
-       access as for every pixel-status register
-   * - Reset
-     - asynchronous, by the pixel domain's synchronized reset ``pix_arst_n`` (as the crossing's acknowledge). The
-       flag is in no macro's fan-in, so it needs no synchronous reset
-   * - Clock
-     - ungated `clk_pix`, on the tree as a sink since release 1.1
-   * - Scan
-     - the flag's flop has no scan input. A spare multiplexer on the scan enable puts the flop between two flops
-       of the nearest `clk_pix` chain: in shift its D takes the previous flop's Q, and the next flop's scan input
-       takes the flag. The chain grows by one flop
-   * - Identity
-     - ``reg_rdata[8]`` of the register side takes the ID read decode (a local read of address 0x000) in addition
-       to its old function
-
-The patches to the RTL, the model and the bench are in ``eco/fix1/``; ``make fix1-sources`` applies them to a copy
-of the frozen sources under ``build/fix1/src``, and rtl/ stays as released so that releases 1.0 and 1.1 rebuild
-unchanged. ``make fix1-synth`` synthesizes the patched RTL, the reference of equivalence at the metal levels.
-
-``eco/fix1/metal.tcl`` maps the change onto spare cells of each routed revision. It finds the nets by structure
-from the registers' outputs (the decode of status address bits 7 to 2, the served status access, the ID read decode
-shared by the ID's upper one bits), takes the flag's flop from the nearest main-band or channel cluster and then
-moves each gate to the free spare nearest the mean place of the pins that it joins. It moves only the pins that it
-names as needed and fails on any other. Every net whose pins change is routed again with every other net held as
-special wiring (``eco/fix1/route_held.tcl``); where the router is left with violations, the neighbours that it names
-are freed, never a clock net. The cells, their places, fill, decap and the supply wiring stay as released, and the
-script writes the database, DEF and GDS (see the integration notes, section Metal revision 1, for the cells and
-pins).
 
 Size
 ~~~~

@@ -1,18 +1,13 @@
 #!/usr/bin/env python3
 # Decap reach solver
 
+import heapq
 import math
-import os
 import sys
 
-# Keep the solver on one thread. Threaded dot products of this size only wait on each other.
-for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
-    os.environ.setdefault(variable, "1")
-
-import numpy as np
-
 WINDOW_NS = 1.11
-TOLERANCE = 1e-10
+BIN_UM = 10.0
+SLACK_UM = 1e-3
 
 
 def fail(text):
@@ -26,11 +21,24 @@ class Grid:
         self.layers = {}
         for index, wire in enumerate(wires):
             self.layers.setdefault(wire[0], []).append(index)
-        self.boxes = {layer: np.array([wires[i][1:5] for i in indices]) for layer, indices in self.layers.items()}
+
+        # Bin each layer's wires, grown by the slack of a point lookup
+        self.bins = {}
+        for layer, indices in self.layers.items():
+            bins = self.bins[layer] = {}
+            for index in indices:
+                _, x0, y0, x1, y1, _ = wires[index]
+                for i in range(self.bin(x0 - SLACK_UM), self.bin(x1 + SLACK_UM) + 1):
+                    for j in range(self.bin(y0 - SLACK_UM), self.bin(y1 + SLACK_UM) + 1):
+                        bins.setdefault((i, j), []).append(index)
         self.nodes = {}
         self.parent = []
         self.on_wire = {}
         self.edges = []
+
+    @staticmethod
+    def bin(value):
+        return math.floor(value / BIN_UM)
 
     def node(self, key):
         if key not in self.nodes:
@@ -50,11 +58,15 @@ class Grid:
             self.parent[b] = a
 
     def wires_at(self, layer, x, y):
-        if layer not in self.boxes:
+        if layer not in self.bins:
             return []
-        box = self.boxes[layer]
-        hit = (box[:, 0] <= x + 1e-3) & (x - 1e-3 <= box[:, 2]) & (box[:, 1] <= y + 1e-3) & (y - 1e-3 <= box[:, 3])
-        return [self.layers[layer][k] for k in np.nonzero(hit)[0]]
+        candidates = self.bins[layer].get((self.bin(x), self.bin(y)), ())
+        hits = []
+        for index in candidates:
+            _, x0, y0, x1, y1, _ = self.wires[index]
+            if x0 <= x + SLACK_UM and x - SLACK_UM <= x1 and y0 <= y + SLACK_UM and y - SLACK_UM <= y1:
+                hits.append(index)
+        return hits
 
     def wire_node(self, index, x, y):
         _, x0, y0, x1, y1, _ = self.wires[index]
@@ -76,18 +88,18 @@ class Grid:
     # Join wires of one layer where they overlap
     def join_overlaps(self):
         joins = 0
-        for layer, indices in self.layers.items():
-            box = self.boxes[layer]
-            for k in range(len(indices)):
-                x0 = np.maximum(box[k, 0], box[k + 1:, 0])
-                x1 = np.minimum(box[k, 2], box[k + 1:, 2])
-                y0 = np.maximum(box[k, 1], box[k + 1:, 1])
-                y1 = np.minimum(box[k, 3], box[k + 1:, 3])
-                for m in np.nonzero((x0 <= x1) & (y0 <= y1))[0]:
-                    x = (x0[m] + x1[m]) / 2
-                    y = (y0[m] + y1[m]) / 2
-                    self.union(self.wire_node(indices[k], x, y), self.wire_node(indices[k + 1 + m], x, y))
-                    joins += 1
+        for indices in self.layers.values():
+            boxes = [self.wires[index][1:5] for index in indices]
+            for k, (ax0, ay0, ax1, ay1) in enumerate(boxes):
+                for m in range(k + 1, len(boxes)):
+                    bx0, by0, bx1, by1 = boxes[m]
+                    x0, x1 = max(ax0, bx0), min(ax1, bx1)
+                    y0, y1 = max(ay0, by0), min(ay1, by1)
+                    if x0 <= x1 and y0 <= y1:
+                        x = (x0 + x1) / 2
+                        y = (y0 + y1) / 2
+                        self.union(self.wire_node(indices[k], x, y), self.wire_node(indices[m], x, y))
+                        joins += 1
         return joins
 
     # Cut each wire into resistors between its nodes
@@ -101,27 +113,47 @@ class Grid:
                     self.edges.append((positions[a], positions[b], sheet * (b - a) / width))
 
 
-def solve(matvec, diagonal, rhs, free):
-    x = np.zeros_like(rhs)
-    r = np.where(free, rhs - matvec(x), 0.0)
-    z = r / diagonal
-    p = z.copy()
-    rz = r @ z
-    norm = math.sqrt(rhs @ rhs)
-    if norm == 0.0:
-        return x, 0
-    for step in range(1, 400001):
-        q = np.where(free, matvec(p), 0.0)
-        alpha = rz / (p @ q)
-        x += alpha * p
-        r -= alpha * q
-        if math.sqrt(r @ r) <= TOLERANCE * norm:
-            return x, step
-        z = r / diagonal
-        rz_next = r @ z
-        p = z + (rz_next / rz) * p
-        rz = rz_next
-    fail("the grid solution did not converge")
+# LDL' factor of a conductance matrix, eliminated in minimum degree order
+class Factor:
+    def __init__(self, diagonal, neighbours):
+        self.steps = []
+        self.fill = 0
+        heap = [(len(row), n) for n, row in neighbours.items()]
+        heapq.heapify(heap)
+        while heap:
+            degree, n = heapq.heappop(heap)
+            if n not in neighbours or degree != len(neighbours[n]):
+                continue
+            pivot = diagonal[n]
+            if not pivot > 0.0:
+                fail("the grid matrix is singular")
+            row = neighbours.pop(n)
+
+            # Fold the node into the Schur complement of its neighbours
+            for m, value in row.items():
+                others = neighbours[m]
+                del others[n]
+                diagonal[m] -= value * value / pivot
+                for k, other in row.items():
+                    if k != m:
+                        if k not in others:
+                            self.fill += 1
+                        others[k] = others.get(k, 0.0) - value * other / pivot
+            for m in row:
+                heapq.heappush(heap, (len(neighbours[m]), m))
+            self.steps.append((n, pivot, [(m, value / pivot) for m, value in row.items()]))
+
+    def solve(self, rhs):
+        x = list(rhs)
+        for n, pivot, column in self.steps:
+            value = x[n]
+            if value:
+                for m, multiplier in column:
+                    x[m] -= multiplier * value
+            x[n] = value / pivot
+        for n, _, column in reversed(self.steps):
+            x[n] -= sum(multiplier * x[m] for m, multiplier in column)
+        return x
 
 
 def analyse(net, wires, vias, points):
@@ -137,44 +169,48 @@ def analyse(net, wires, vias, points):
     grid.wire_edges()
 
     # Merge joined nodes and check that one part of the grid holds every cell
-    roots = np.array([grid.find(n) for n in range(len(grid.parent))])
-    _, label = np.unique(roots, return_inverse=True)
-    size = label.max() + 1
-    edges = np.array([(label[a], label[b], ohms) for a, b, ohms in grid.edges if label[a] != label[b]])
-    head = edges[:, 0].astype(int)
-    tail = edges[:, 1].astype(int)
-    conductance = 1.0 / edges[:, 2]
-    component = np.arange(size)
-    while True:
-        low = np.minimum(component[head], component[tail])
-        update = component.copy()
-        np.minimum.at(update, head, low)
-        np.minimum.at(update, tail, low)
-        update = update[update]
-        if np.array_equal(update, component):
-            break
-        component = update
-    cell_nodes = np.array([label[n] for n, _, _, _ in attached])
-    if len(np.unique(component[cell_nodes])) != 1:
+    roots = [grid.find(n) for n in range(len(grid.parent))]
+    number = {root: k for k, root in enumerate(sorted(set(roots)))}
+    label = [number[root] for root in roots]
+    size = len(number)
+    edges = [(label[a], label[b], 1.0 / ohms) for a, b, ohms in grid.edges if label[a] != label[b]]
+    component = list(range(size))
+
+    def part(n):
+        while component[n] != n:
+            component[n] = component[component[n]]
+            n = component[n]
+        return n
+
+    for a, b, _ in edges:
+        a, b = part(a), part(b)
+        if a != b:
+            component[max(a, b)] = min(a, b)
+    cell_nodes = [label[n] for n, _, _, _ in attached]
+    if len({part(n) for n in cell_nodes}) != 1:
         fail(f"{net} grid is split between the cells")
     print(f"decap_reach: {net}, {size} nodes, {len(edges)} resistors, {joins} overlap joins, "
           f"{len(vias)} vias, {len(attached)} cell pins")
 
-    def matvec(v):
-        flow = conductance * (v[head] - v[tail])
-        return np.bincount(head, flow, size) - np.bincount(tail, flow, size)
-
-    diagonal = np.bincount(head, conductance, size) + np.bincount(tail, conductance, size)
-    diagonal[diagonal == 0] = 1.0
+    # Sum parallel resistors into one conductance between two nodes
+    # Parts of the grid that no cell touches carry no current, so they are left out.
+    cells_part = part(cell_nodes[0])
+    kept = [part(n) == cells_part for n in range(size)]
+    conductance = [{} for _ in range(size)]
+    for a, b, g in edges:
+        if kept[a]:
+            conductance[a][b] = conductance[a].get(b, 0.0) + g
+            conductance[b][a] = conductance[b].get(a, 0.0) + g
 
     def weights(region, kind):
-        w = np.zeros(size)
+        w = [0.0] * size
         for n, r, k, weight in attached:
             if r == region and k == kind:
                 w[label[n]] += weight
-        if w.sum() <= 0:
+        total = sum(w)
+        if total <= 0:
             fail(f"{net} has no {kind} in the {region}")
-        return w / w.sum()
+        return [value / total for value in w]
 
     decap_channel = weights("channel", "decap")
     decap_main = weights("main_band", "decap")
@@ -182,35 +218,37 @@ def analyse(net, wires, vias, points):
 
     # Spread resistance: a unit current leaves the decap as its capacitance and enters the flops as their current
     # One node is tied to ground through 1 S. The currents sum to zero, so no current flows there.
-    grounded = diagonal.copy()
-    grounded[cell_nodes[0]] += 1.0
-
-    def grounded_matvec(v):
-        result = matvec(v)
-        result[cell_nodes[0]] += v[cell_nodes[0]]
-        return result
-
-    free = np.ones(size, dtype=bool)
+    ground = cell_nodes[0]
+    diagonal = {n: sum(conductance[n].values()) for n in range(size) if kept[n]}
+    diagonal[ground] += 1.0
+    neighbours = {n: {m: -g for m, g in conductance[n].items()} for n in diagonal}
+    spread = Factor(diagonal, neighbours)
+    print(f"decap_reach: {net}, grid matrix of {len(spread.steps)} nodes factored with {spread.fill} fill entries")
     result = {}
     for name, source in (("channel", decap_channel), ("main_band", decap_main)):
-        current = source - flops
-        voltage, steps = solve(grounded_matvec, grounded, current, free)
-        result[name] = current @ voltage
-        print(f"decap_reach: {net}, {name} decap to the main band's flops, spread {result[name]:.4f} ohm "
-              f"({steps} steps)")
+        current = [s - f for s, f in zip(source, flops)]
+        voltage = spread.solve(current)
+        result[name] = sum(i * v for i, v in zip(current, voltage))
+        print(f"decap_reach: {net}, {name} decap to the main band's flops, spread {result[name]:.4f} ohm")
 
     # Lumped resistance: every channel decap pin at 1 V and every main-band flop pin at 0 V
-    fixed_high = decap_channel > 0
-    fixed_low = flops > 0
-    boundary = np.where(fixed_high, 1.0, 0.0)
-    free = ~(fixed_high | fixed_low)
-    rhs = np.where(free, -matvec(boundary), 0.0)
-    inner, steps = solve(matvec, diagonal, rhs, free)
-    voltage = np.where(free, inner, boundary)
-    current = matvec(voltage)[fixed_high].sum()
+    fixed_high = [w > 0 for w in decap_channel]
+    fixed_low = [w > 0 for w in flops]
+    free = {n for n in range(size) if kept[n] and not (fixed_high[n] or fixed_low[n])}
+    rhs = [0.0] * size
+    for n in free:
+        rhs[n] = sum(g for m, g in conductance[n].items() if fixed_high[m])
+    diagonal = {n: sum(conductance[n].values()) for n in free}
+    neighbours = {n: {m: -g for m, g in conductance[n].items() if m in free} for n in free}
+    inner = Factor(diagonal, neighbours).solve(rhs)
+    voltage = [1.0 if fixed_high[n] else inner[n] if n in free else 0.0 for n in range(size)]
+    current = 0.0
+    for n in range(size):
+        if fixed_high[n]:
+            current += sum(g * (voltage[n] - voltage[m]) for m, g in conductance[n].items())
     result["lumped"] = 1.0 / current
     print(f"decap_reach: {net}, channel decap pins joined to the main band's flop pins, lumped "
-          f"{result['lumped']:.4f} ohm ({steps} steps)")
+          f"{result['lumped']:.4f} ohm")
     return result
 
 

@@ -11,15 +11,19 @@ tables.
 
 Two revisions are delivered from the same RTL, pins, outline, macros, flops and clock tree: the base revision at
 110 MHz, and the 115 MHz revision, reached by a timing ECO on the base's routed database that resizes, moves or adds
-43 standard cells. Both carry about 1.06 nF of decap and 400 spare cells for metal-only fixes. Release 1.2 adds
-metal revision 1 of each: a sticky flag, PIX_FLAGS.SPD_CLIP, that tells the host when the blend clipped a pixel's
-scaled SPD sample to full scale (so that it can shorten the SPD exposure), and an ID that names the metal revision
-(0x41480101). It is made in metal only, from 16 spare cells, on the release 1.1 routed databases. The user
-documentation is in `doc/`: the specification (`doc/specification.rst`), the interface at the ports and registers
+standard cells. Both carry decap and 400 spare cells for metal-only fixes. This line builds revision B (release 2.0,
+in work), which keeps every function of release 1.2 and aims at lower power on sustained video. Its RTL holds the
+sticky flag PIX_FLAGS.SPD_CLIP, which tells the host when the blend clipped a pixel's scaled SPD sample to full scale
+(so that it can shorten the SPD exposure), and its ID reads 0x41480002. Release 1.2 made that flag in metal only, as
+metal revision 1 (ID 0x41480101), from 16 spare cells on the release 1.1 routed databases. The user documentation is
+in `doc/`: the specification (`doc/specification.rst`), the interface at the ports and registers
 (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review table
 (`doc/design_review.rst`).
 
 ## Targets and results
+
+The figures below are those of releases 1.0 to 1.2, rebuilt from their commits (see Releases). Revision B's
+figures take their place once its sign-off has run.
 
 Release 1.1 figures come from `runs/signoff-5.rst` (the base revision, `make signoff` in the working build folder
 with the flow of the release 1.1 commit) and `runs/eco-2.rst` (the ECO rounds at the same commit), which the release
@@ -53,7 +57,7 @@ Release 1.2 figures come from `runs/fix1-1.rst` and `runs/fix1-2.rst` (`eco/fix1
 the own checks in the working build folder at commit 981815b, on the release 1.1 layouts), which the release run
 `runs/release-3.rst` repeated exactly on a clean checkout of 981815b: SIGNOFF PASS and the release bars at all four
 levels, DEFs of the release 1.1 levels equal to release 1.1's and of the metal levels equal to the working runs.
-Commits after 981815b change only run records, documents and the README.
+Up to commit af0a0f1, the commits after 981815b change only run records, documents and the README.
 
 The earliest `clk_pix` sink of release 1.1 is a spare flop, so the skew figure counts the spares' short branches.
 IHP's extra DRC rules on release 1.1 are in `runs/drc-extra-2.rst`.
@@ -76,16 +80,13 @@ in `runs/timing-115-2.rst`.
 
 ### Metal change 1 of release 1.2
 
-The flag and the new ID are patches of the frozen RTL, model and bench (`eco/fix1/*.patch`); `rtl/` stays as
-released, so that the release 1.1 levels still build and sign off from it unchanged. `eco/fix1/metal.tcl` maps the
-change onto 16 spare cells of each routed revision: 7 NAND, 3 NOR, 3 inverters, 2 multiplexers (one links the flag
-into scan chain 5) and the spare flop of cluster spare_c03 on `clk_pix`. It moves three pins of existing flops (D
-of `u_regs.pix_rdata[0]` and `u_regs.reg_rdata[8]`, and the scan input of `u_regs.frame_count[9]`), prints them and
-fails on any other. `eco/fix1/route_held.tcl` routes the 41 changed nets with every other net held as special
-wiring and frees 5 neighbours, none a clock net, where the router is left with violations. No cell is added, removed,
-resized or moved, and only Metal1 to Metal5 and Via1 to Via4 change. The levels `alrescha_fix1` (110 MHz) and
-`alrescha_eco115_fix1` (115 MHz) hold the start's base layers, ports, pins, pin order, outline, clock tree and the
-TopMetal1 supply straps, and compare the netlist with the synthesized patched RTL.
+Release 1.2 made the flag and the new ID as patches of the released RTL, model and bench, and mapped them onto 16
+spare cells of each routed revision of release 1.1: 7 NAND, 3 NOR, 3 inverters, 2 multiplexers (one links the flag
+into scan chain 5) and the spare flop of cluster spare_c03 on `clk_pix`. It moved three pins of existing flops,
+routed the 41 changed nets with every other net held and freed 5 neighbours, none a clock net. No cell was added,
+removed, resized or moved, and only Metal1 to Metal5 and Via1 to Via4 changed. The patches, the metal scripts and
+the levels `alrescha_fix1` (110 MHz) and `alrescha_eco115_fix1` (115 MHz) are in commit 981815b. On this line the
+change is ordinary source in `rtl/`, `model/` and `tb/`, and the 400 spare cells stay free.
 
 ## Releases
 
@@ -99,7 +100,8 @@ signoff run signoff/alrescha.toml --release --out build/signoff/release_base
 signoff run signoff/alrescha_eco115.toml --release --out build/signoff/release_eco115
 ```
 
-Release 1.2 builds and signs off all four levels with the same `make signoff`, and adds:
+Release 1.2 is rebuilt the same way from its commit (`git checkout 981815b`). There `make signoff` builds and signs
+off all four levels, the two of release 1.1 and their metal revisions, and the release bars add:
 
 ```
 signoff run signoff/alrescha_fix1.toml --release --out build/signoff/release_fix1
@@ -112,11 +114,11 @@ signoff run signoff/alrescha_eco115_fix1.toml --release --out build/signoff/rele
 | 1.1 | 4e7a19b | decap, spare cells, three ECO rounds to 115 MHz | `runs/release-2.rst` |
 | 1.2 | 981815b | metal revision 1 of both (SPD clip flag, ID 0x41480101), release 1.1 layouts unchanged | `runs/release-3.rst` |
 
-`make signoff` leaves the views of all four revisions in `build/views/base`, `build/views/eco115`,
-`build/views/fix1_base` and `build/views/fix1_eco115`, the spare list among them (the metal revisions mark the
-used spares). The routed base database that `make` builds is the start of the ECO rounds and of the base's metal
-revision; the flow repeats exactly at its fixed 8 threads, and a change to the base layout restarts every later
-stage.
+Release 2.0 (revision B) is in work on this line and has no commit of record yet.
+
+`make signoff` leaves the views of both revisions in `build/views/base` and `build/views/eco115`, the spare list
+among them. The routed base database that `make` builds is the start of the ECO rounds; the flow repeats exactly at
+its fixed 8 threads, and a change to the base layout restarts every later stage.
 
 ## Required tools
 
@@ -133,14 +135,13 @@ make ci
 ```
 
 `make ci` (also run by `.ci/run`) runs `signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants`,
-the same function checks on the patched RTL of metal revision 1 (`signoff/alrescha_fix1.toml`), the clock-gate check
-on both RTLs, the full-size frame without an end of frame, the table-write check's bad-input test, synthesis
+the clock-gate check, the full-size frame without an end of frame, the table-write check's bad-input test, synthesis
 and the flow through placement, the constraint check of the placed design, `signoff run --early` on the placed
 database at both levels, the floorplan and scan checks (spare cells included), the macro fan-in reset check and the
-four-state reset check and the metal script's pin guard, each project check together with a test that shows it
-failing on a bad input. The decap
-check needs a routed database and runs in `make signoff`, not in CI. It ends with a line
-`N passed, M failed`. On a clean clone of commit 981815b with an empty HOME it gave 23 passed, 0 failed in 12 min 40 s, run beside the release build.
+four-state reset check, each project check together with a test that shows it failing on a bad input. The decap check
+needs a routed database and runs in `make signoff`, not in CI. It ends with a line `N passed, M failed`. At commit
+981815b, whose CI also ran the metal revision's steps, a clean clone with an empty HOME gave 23 passed, 0 failed in
+12 min 40 s, run beside the release build.
 
 ## Make targets
 
@@ -155,18 +156,13 @@ check needs a routed database and runs in `make signoff`, not in CI. It ends wit
 | `check-floorplan`, `check-constraints`, `check-clock`, `check-scan`, `check-clock-gate`, `check-frozen-cells` | the project's own checks of the targets that `signoff` does not measure; `check-floorplan` holds the spare cells to their plan, and with `ROUTED_DB` set the decap too |
 | `decap-capacitance` | the capacitance of the kit's decap cells by AC analysis in ngspice |
 | `bench-extra` | the sign-off bench's full-size frame without an end of frame |
-| `fix1-sources`, `fix1-synth` | the patched copy of the RTL, model and bench under `build/fix1/src`, and its synthesis |
-| `fix1`, `fix1-views` | metal change 1 on both routed revisions (`eco/fix1/metal.tcl`), and their views |
-| `signoff-fix1` | `signoff` in full at both metal levels, with the own checks, the metal and layer comparisons against the start, the new paths at each corner and mode, and their bad inputs |
-| `test-metal-pins` | the metal script refusing a pin move that the change does not need |
-| `signoff` | all four revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at every level |
+| `signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at every level |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 `signoff/alrescha_extra_drc.toml` and `signoff/alrescha_eco115_extra_drc.toml` run IHP's extra DRC rules on each
 revision (about an hour), and
-`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block. `signoff/alrescha_fix1_extra_drc.toml`
-and `signoff/alrescha_eco115_fix1_extra_drc.toml` run the extra rules on the metal revisions. `scripts/decap_reach.tcl`
-gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`; its solver needs Python's numpy).
+`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block. `scripts/decap_reach.tcl`
+gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`), with a solver in plain Python 3.
 
 ## Closed and open
 
@@ -187,11 +183,11 @@ Closed:
   (seen on spare cells that global connection skips once they are dont_touch).
 - IR drop from the die's assumed TopMetal2 straps (Alrescha-HDR Specification, section IR drop), and IHP's extra
   DRC rules on both revisions of release 1.1, clean, outside the release bars (`runs/drc-extra-2.rst`).
-- Metal change 1 on both revisions (`runs/fix1-1.rst`, `runs/fix1-2.rst`): SIGNOFF PASS at `alrescha_fix1` and
-  `alrescha_eco115_fix1` with every own check, 16 spares used, 3 pins moved, 46 nets rerouted, every other net,
-  cell, fill, decap and supply wire equal to release 1.1; bench tests of the flag and the ID on the patched RTL,
-  written from the specification, in CI. Review rows M1 to M5 and N1 to N16 (`doc/design_review.rst`). IHP's extra
-  DRC rules are clean on both metal revisions (`runs/drc-extra-3.rst`).
+- Metal change 1 of release 1.2 (commit 981815b) on both revisions (`runs/fix1-1.rst`, `runs/fix1-2.rst`): SIGNOFF
+  PASS at `alrescha_fix1` and `alrescha_eco115_fix1` with every own check, 16 spares used, 3 pins moved, 46 nets
+  rerouted, every other net, cell, fill, decap and supply wire equal to release 1.1; bench tests of the flag and the
+  ID on the patched RTL, written from the specification, in CI. Review rows M1 to M5 and N1 to N16
+  (`doc/design_review.rst`). IHP's extra DRC rules are clean on both metal revisions (`runs/drc-extra-3.rst`).
 - The decap reach: 0.744 ohm from the channel's decap to the main band's flops, 0.28 ns against the 1.11 ns window
   (`runs/decap-reach-1.rst`).
 - The calibration read placement script, never run by the released flow, is removed (commit 4e7a19b holds it), and
@@ -202,10 +198,10 @@ Open:
 - The calibration table's host read path stays where global placement puts it. Placing it by the macro pins cost
   0.85 ns at 110 MHz (`runs/route-6.rst`); the path's limits are in `runs/timing-115-2.rst`. It passes at 115 MHz
   after the ECO with the block's margin.
-- Metal change 1 routes every existing net that gains a load whole again (about 20 released nets; `pix_arst_n` grew
-  from 799 to 1025 um), since the router cannot add a branch to a kept wire; timing is met at every corner. The
-  neighbours freed are those the router names, not a proven minimum. The tie cell spare_c03_tiehi_0 is left without
-  a load. The decap reach leaves out the decap cells' series resistance and the grid's inductance.
+- Release 1.2's metal change 1 routes every existing net that gains a load whole again (about 20 released nets;
+  `pix_arst_n` grew from 799 to 1025 um), since the router cannot add a branch to a kept wire; timing is met at every
+  corner. The neighbours freed are those the router names, not a proven minimum. The tie cell spare_c03_tiehi_0 is
+  left without a load. The decap reach leaves out the decap cells' series resistance and the grid's inductance.
 - `signoff`'s mutants 15 (a clock gate held open) and 104 (a valid flag reset to 1) still survive in its own
   mutants check, whose bars are met with them. The own clock-gate check catches both on the RTL only.
 - The IR drop rests on the assumed die straps (150 um per net). The die's own drop from its pads adds to it.
