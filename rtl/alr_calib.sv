@@ -3,6 +3,7 @@
 module alr_calib (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        lead_valid,
   input  logic [10:0] lead_column,
   input  logic [1:0]  lead_ring,
@@ -106,21 +107,33 @@ module alr_calib (
   );
 
   // Capture the pipeline words only after a pipeline read
+  logic             table_clk;
   logic [1:0][63:0] table_word;
 
-  always_ff @(posedge clk) begin
-    if (pipe_capture) begin
-      table_word <= mem_rdata;
-    end
+  alr_clock_gate u_clock_gate_table (
+    .clk         (clk),
+    .enable      (pipe_capture),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_word <= mem_rdata;
   end
 
   // Capture the host word in a register of its own
+  logic        host_clk;
   logic [63:0] host_word;
 
-  always_ff @(posedge clk) begin
-    if (host_capture) begin
-      host_word <= mem_rdata[tab_addr[10]];
-    end
+  alr_clock_gate u_clock_gate_host (
+    .clk         (clk),
+    .enable      (host_capture),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    host_word <= mem_rdata[tab_addr[10]];
   end
 
   assign tab_rdata = tab_addr[0] ? host_word[63:32] : host_word[31:0];

@@ -3,6 +3,7 @@
 module alr_line_store (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        lead_valid,
   input  logic [10:0] lead_column,
   input  logic [1:0]  lead_ring,
@@ -81,17 +82,35 @@ module alr_line_store (
   end
 
   // Assemble a word of four samples and hold it for its write
+  // Each lane and the write word load once in four columns, so each has a clock gate of its own.
   logic [15:0] assembly [3];
   logic [63:0] hold;
+  logic [3:0]  lane_load;
+  logic [3:0]  lane_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (in_column[1:0] == 2'd3) begin
-        hold <= {in_sample, assembly[2], assembly[1], assembly[0]};
-      end else begin
-        assembly[in_column[1:0]] <= in_sample;
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_load[lane] = in_valid && (in_column[1:0] == 2'(lane));
+
+    alr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[lane])
+    );
+  end
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_assembly
+    logic [15:0] sample;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      sample <= in_sample;
     end
+
+    assign assembly[lane] = sample;
+  end
+
+  always_ff @(posedge lane_clk[3]) begin
+    hold <= {in_sample, assembly[2], assembly[1], assembly[0]};
   end
 
   // Instantiate the ring of four line macros
@@ -142,11 +161,27 @@ module alr_line_store (
   );
 
   // Capture the read data beside the macros
-  // The macro output keeps its word until the next read, so the capture flops load in every cycle and need
-  // no enable in front of them.
+  // The macro output changes only in the cycle after a read, so the capture flops are clocked only in that cycle.
+  logic             read_done;
+  logic             capture_clk;
   logic [3:0][63:0] captured;
 
   always_ff @(posedge clk) begin
+    if (srst) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= mem_read;
+    end
+  end
+
+  alr_clock_gate u_clock_gate_capture (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     captured <= mem_rdata;
   end
 

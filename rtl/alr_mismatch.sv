@@ -3,6 +3,7 @@
 module alr_mismatch (
   input  logic        clk,
   input  logic        srst,
+  input  logic        scan_en,
   input  logic        loop_enable,
   input  logic [15:0] zone_start,
   input  logic [15:0] zone_end,
@@ -149,16 +150,31 @@ module alr_mismatch (
   end
 
   // Write the accumulator of the channel
+  // Each accumulator is clocked only when its channel updates, and during the reset so that it is reset.
   for (genvar channel = 0; channel < 4; channel++) begin : g_acc
-    always_ff @(posedge clk) begin
+    logic        acc_load;
+    logic        acc_clk;
+    logic [23:0] value;
+
+    assign acc_load = srst || (stage_update && (stage_channel == 2'(channel)));
+
+    alr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (acc_load),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
       if (srst) begin
-        acc[channel] <= ACC_RESET;
-      end else if (stage_update && (stage_channel == 2'(channel))) begin
-        acc[channel] <= acc_next;
+        value <= ACC_RESET;
+      end else begin
+        value <= acc_next;
       end
     end
 
-    assign gains[16 * channel +: 16] = acc[channel][23:8];
+    assign acc[channel]               = value;
+    assign gains[16 * channel +: 16] = value[23:8];
   end
 
   // Pass the pixel and its gain to the blend

@@ -30,7 +30,9 @@ module alr_regs (
   input  logic [8:0]  pix_error_set,
   input  logic        pix_frame_sent,
   input  logic [63:0] pix_gains,
-  input  logic        pix_clip_set
+  input  logic        pix_clip_set,
+  // test
+  input  logic        scan_en
 );
 
   localparam logic [31:0] BLOCK_ID         = 32'h4148_0002;
@@ -229,10 +231,20 @@ module alr_regs (
 
   // Write the configuration registers
   logic local_write;
+  logic config_clk;
 
   assign local_write = local_done && reg_we;
 
-  always_ff @(posedge clk_reg or negedge reg_arst_n) begin
+  // Clock the registers during the reset too, because a simulator applies an asynchronous reset only at an edge
+  // of it or of the clock.
+  alr_clock_gate u_clock_gate_config (
+    .clk         (clk_reg),
+    .enable      (local_write || !reg_arst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge reg_arst_n) begin
     if (!reg_arst_n) begin
       loop_enable <= LOOP_ENABLE_INIT;
       knee        <= KNEE_INIT;
@@ -240,7 +252,7 @@ module alr_regs (
       zone_start  <= ZONE_START_INIT;
       zone_end    <= ZONE_END_INIT;
       zone_slope  <= ZONE_SLOPE_INIT;
-    end else if (local_write) begin
+    end else begin
       case (reg_addr)
         ADDR_CONTROL:    loop_enable <= reg_wdata[0];
         ADDR_KNEE:       knee        <= reg_wdata[11:0];
@@ -265,15 +277,22 @@ module alr_regs (
   end
 
   // Take the snapshot
-  always_ff @(posedge clk_reg) begin
-    if (commit_done) begin
-      snap_loop_enable <= loop_enable;
-      snap_knee        <= knee;
-      snap_dcg_ratio   <= dcg_ratio;
-      snap_zone_start  <= zone_start;
-      snap_zone_end    <= zone_end;
-      snap_zone_slope  <= zone_slope;
-    end
+  logic snapshot_clk;
+
+  alr_clock_gate u_clock_gate_snapshot (
+    .clk         (clk_reg),
+    .enable      (commit_done),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snap_loop_enable <= loop_enable;
+    snap_knee        <= knee;
+    snap_dcg_ratio   <= dcg_ratio;
+    snap_zone_start  <= zone_start;
+    snap_zone_end    <= zone_end;
+    snap_zone_slope  <= zone_slope;
   end
 
   // Queue a copy until its request is raised
@@ -309,24 +328,43 @@ module alr_regs (
   // Load the request data
   // Every crossing data register changes only as its request is raised, never while draining, because the pixel
   // side can still accept a request from before a time-out and take these registers when its clock restarts.
+  logic xfer_host_clk;
+  logic xfer_copy_clk;
+
   always_ff @(posedge clk_reg) begin
     if (raise) begin
       xfer_copy  <= raise_copy;
       xfer_table <= raise_host && reg_addr[11];
     end
-    if (raise_host) begin
-      xfer_write <= reg_we;
-      xfer_addr  <= reg_addr[10:0];
-      xfer_wdata <= reg_wdata;
-    end
-    if (raise_copy) begin
-      xfer_loop_enable <= snap_loop_enable;
-      xfer_knee        <= snap_knee;
-      xfer_dcg_ratio   <= snap_dcg_ratio;
-      xfer_zone_start  <= snap_zone_start;
-      xfer_zone_end    <= snap_zone_end;
-      xfer_zone_slope  <= snap_zone_slope;
-    end
+  end
+
+  alr_clock_gate u_clock_gate_xfer_host (
+    .clk         (clk_reg),
+    .enable      (raise_host),
+    .test_enable (scan_en),
+    .gated_clk   (xfer_host_clk)
+  );
+
+  always_ff @(posedge xfer_host_clk) begin
+    xfer_write <= reg_we;
+    xfer_addr  <= reg_addr[10:0];
+    xfer_wdata <= reg_wdata;
+  end
+
+  alr_clock_gate u_clock_gate_xfer_copy (
+    .clk         (clk_reg),
+    .enable      (raise_copy),
+    .test_enable (scan_en),
+    .gated_clk   (xfer_copy_clk)
+  );
+
+  always_ff @(posedge xfer_copy_clk) begin
+    xfer_loop_enable <= snap_loop_enable;
+    xfer_knee        <= snap_knee;
+    xfer_dcg_ratio   <= snap_dcg_ratio;
+    xfer_zone_start  <= snap_zone_start;
+    xfer_zone_end    <= snap_zone_end;
+    xfer_zone_slope  <= snap_zone_slope;
   end
 
   // Count the wait
@@ -459,12 +497,19 @@ module alr_regs (
   end
 
   // Hold the access command for the table
-  always_ff @(posedge clk_pix) begin
-    if (accept) begin
-      tab_we    <= xfer_write;
-      tab_addr  <= xfer_addr;
-      tab_wdata <= xfer_wdata;
-    end
+  logic command_clk;
+
+  alr_clock_gate u_clock_gate_command (
+    .clk         (clk_pix),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    tab_we    <= xfer_write;
+    tab_addr  <= xfer_addr;
+    tab_wdata <= xfer_wdata;
   end
 
   // Issue the table access
@@ -509,12 +554,20 @@ module alr_regs (
   end
 
   // Return the read data
-  always_ff @(posedge clk_pix) begin
-    if (serve_status) begin
-      pix_rdata <= status_rdata;
-    end else if (table_wait && tab_done) begin
-      pix_rdata <= tab_rdata;
-    end
+  logic table_read;
+  logic rdata_clk;
+
+  assign table_read = table_wait && tab_done;
+
+  alr_clock_gate u_clock_gate_rdata (
+    .clk         (clk_pix),
+    .enable      (serve_status || table_read),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    pix_rdata <= serve_status ? status_rdata : tab_rdata;
   end
 
   // Collect the errors and count the frames
@@ -524,11 +577,27 @@ module alr_regs (
 
   always_ff @(posedge clk_pix) begin
     if (pix_srst) begin
-      pix_errors  <= 9'd0;
+      pix_errors <= 9'd0;
+    end else begin
+      pix_errors <= (pix_errors & ~errors_cleared) | pix_error_set;
+    end
+  end
+
+  // Count the frames
+  logic count_clk;
+
+  alr_clock_gate u_clock_gate_count (
+    .clk         (clk_pix),
+    .enable      (pix_srst || pix_frame_sent),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (pix_srst) begin
       frame_count <= 16'd0;
     end else begin
-      pix_errors  <= (pix_errors & ~errors_cleared) | pix_error_set;
-      frame_count <= frame_count + {15'd0, pix_frame_sent};
+      frame_count <= frame_count + 16'd1;
     end
   end
 
@@ -547,15 +616,22 @@ module alr_regs (
   end
 
   // Copy the configuration into staging
-  always_ff @(posedge clk_pix) begin
-    if (serve && serve_copy) begin
-      stage_loop_enable <= xfer_loop_enable;
-      stage_knee        <= xfer_knee;
-      stage_dcg_ratio   <= xfer_dcg_ratio;
-      stage_zone_start  <= xfer_zone_start;
-      stage_zone_end    <= xfer_zone_end;
-      stage_zone_slope  <= xfer_zone_slope;
-    end
+  logic staging_clk;
+
+  alr_clock_gate u_clock_gate_staging (
+    .clk         (clk_pix),
+    .enable      (serve && serve_copy),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    stage_loop_enable <= xfer_loop_enable;
+    stage_knee        <= xfer_knee;
+    stage_dcg_ratio   <= xfer_dcg_ratio;
+    stage_zone_start  <= xfer_zone_start;
+    stage_zone_end    <= xfer_zone_end;
+    stage_zone_slope  <= xfer_zone_slope;
   end
 
   always_ff @(posedge clk_pix) begin
@@ -567,7 +643,16 @@ module alr_regs (
   end
 
   // Load the shadows at the start of a frame
-  always_ff @(posedge clk_pix) begin
+  logic shadow_clk;
+
+  alr_clock_gate u_clock_gate_shadow (
+    .clk         (clk_pix),
+    .enable      (pix_srst || (pix_frame_start && staging_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (pix_srst) begin
       cfg_loop_enable <= LOOP_ENABLE_INIT;
       cfg_knee        <= KNEE_INIT;
@@ -575,7 +660,7 @@ module alr_regs (
       cfg_zone_start  <= ZONE_START_INIT;
       cfg_zone_end    <= ZONE_END_INIT;
       cfg_zone_slope  <= ZONE_SLOPE_INIT;
-    end else if (pix_frame_start && staging_valid) begin
+    end else begin
       cfg_loop_enable <= stage_loop_enable;
       cfg_knee        <= stage_knee;
       cfg_dcg_ratio   <= stage_dcg_ratio;

@@ -114,7 +114,8 @@ module alrescha #(
     .pix_error_set   (pix_error_set),
     .pix_frame_sent  (pix_frame_sent),
     .pix_gains       (pix_gains),
-    .pix_clip_set    (blend_spd_clip)
+    .pix_clip_set    (blend_spd_clip),
+    .scan_en         (scan_en)
   );
 
   // Input stage
@@ -173,6 +174,7 @@ module alrescha #(
   alr_line_store u_line_store (
     .clk         (clk_pix),
     .srst        (pix_srst),
+    .scan_en     (scan_en),
     .lead_valid  (slot_valid),
     .lead_column (slot_column),
     .lead_ring   (slot_line[1:0]),
@@ -195,6 +197,7 @@ module alrescha #(
   alr_calib u_calib (
     .clk         (clk_pix),
     .srst        (pix_srst),
+    .scan_en     (scan_en),
     .lead_valid  (slot_valid),
     .lead_column (slot_column),
     .lead_ring   (slot_line[1:0]),
@@ -365,6 +368,7 @@ module alrescha #(
   alr_mismatch u_mismatch (
     .clk         (clk_pipe),
     .srst        (pix_srst),
+    .scan_en     (scan_en),
     .loop_enable (cfg_loop_enable),
     .zone_start  (cfg_zone_start),
     .zone_end    (cfg_zone_end),
