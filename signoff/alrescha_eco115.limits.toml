@@ -87,3 +87,8 @@ max = 4
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# revision B at 115 MHz: 0.84 of revision A's 49.56 mW on the same window, the cut of the base
+[[goal]]
+figure = "power_mw"
+max = 41.63
