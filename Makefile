@@ -132,6 +132,7 @@ FORCE:
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/activity.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
 # ECO rounds to 115 MHz on the base's routed database, signoff and the own checks at that level.

@@ -40,6 +40,8 @@ export LIBERTY="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_lib/RM_IHPSG13_
 step function signoff_step signoff/alrescha.toml build/ci/function --only lock,design,bench,coverage,mutants
 step clock-gate make check-clock-gate
 step test-clock-gate make test-check-clock-gate
+step register-activity make register-activity
+step test-register-activity make test-register-activity
 step bench-extra make bench-extra
 step test-bench-table-write make test-bench-table-write
 step place make place

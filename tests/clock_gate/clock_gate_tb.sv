@@ -32,6 +32,10 @@ module clock_gate_tb;
   logic pix_in_sol = 1'b0;
   logic pix_in_eol = 1'b0;
   logic [23:0] pix_in_data = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
   logic hdr_out_valid;
   logic hdr_out_sof;
   logic hdr_out_eof;
@@ -59,10 +63,10 @@ module clock_gate_tb;
     .hdr_out_data(hdr_out_data),
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_n),
-    .reg_req(1'b0),
-    .reg_we(1'b0),
-    .reg_addr(12'h000),
-    .reg_wdata(32'h0),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_mode(1'b0),
@@ -92,6 +96,14 @@ module clock_gate_tb;
     if (errors <= 10) $display("clock_gate: error at cycle %0d: %s", cycle, text);
   endfunction
 
+  // Clock gates found in the RTL
+  `include "gate_list.svh"
+
+  // Limit for every gate in a blanking window without host access
+  // Such a window holds at most one frame end, which advances FRAME_COUNT once, and one configuration copy, which
+  // loads each copy register once. A gate may therefore open in two cycles of its clock at most.
+  localparam int GATE_IDLE_LIMIT = 2;
+
   // Track the blanking windows in which both gated clocks must idle
   // quiet_from is the first cycle without edges, and a sampled pixel or a reset ends the window.
   localparam int NEVER = 32'h7FFF_FFFF;
@@ -105,6 +117,36 @@ module clock_gate_tb;
   int drain_reset_max = 0;
   int last_window_edge = -1;
   int last_pipe_edge = -1;
+  bit host_seen = 1'b0;
+  int host_windows = 0;
+  int gate_windows = 0;
+  int gate_open [GATE_COUNT];
+  int gate_worst [GATE_COUNT];
+  int gate_quiet_edges [GATE_COUNT];
+  int gate_edges [GATE_COUNT];
+  int gate_over [GATE_COUNT];
+
+  initial
+    for (int k = 0; k < GATE_COUNT; k++) begin
+      gate_open[k] = 0;
+      gate_worst[k] = 0;
+      gate_quiet_edges[k] = 0;
+      gate_edges[k] = 0;
+      gate_over[k] = 0;
+    end
+
+  // Hold each gate to the limit in a window without host access
+  function automatic void close_gate_windows();
+    for (int k = 0; k < GATE_COUNT; k++) begin
+      gate_quiet_edges[k] += gate_open[k];
+      if (gate_open[k] > gate_worst[k]) gate_worst[k] = gate_open[k];
+      if (gate_open[k] > GATE_IDLE_LIMIT) begin
+        gate_over[k]++;
+        flag_error($sformatf("%s open in %0d cycles of the %s blanking after the drain, limit %0d", gate_name[k],
+                             gate_open[k], quiet_what, GATE_IDLE_LIMIT));
+      end
+    end
+  endfunction
 
   function automatic void close_quiet();
     int last;
@@ -118,17 +160,34 @@ module clock_gate_tb;
       if (cycle > quiet_from) begin
         quiet_windows++;
         quiet_cycles += cycle - quiet_from;
+        if (host_seen) host_windows++;
+        else gate_windows++;
       end
+      if (!host_seen) close_gate_windows();
     end
+    for (int k = 0; k < GATE_COUNT; k++) gate_open[k] = 0;
     quiet_from = NEVER;
     quiet_what = "";
   endfunction
 
   function automatic void open_quiet(string what, int base, int drain);
+    host_seen = 1'b0;
     quiet_what = what;
     quiet_base = base;
     quiet_from = base + drain + 1;
   endfunction
+
+  // Count each gate's edges, and those after the drain in the open window
+  function automatic void gate_edge(int k);
+    gate_edges[k]++;
+    if (cycle >= quiet_from) gate_open[k]++;
+  endfunction
+
+  `include "gate_edges.svh"
+
+  // A host access or a register reset in a window exempts it from the limit of the gates
+  always @(posedge clk_pix)
+    if (reg_req !== 1'b0 || rst_reg_n !== 1'b1) host_seen = 1'b1;
 
   int late_edges_line = 0;
   int late_edges_frame = 0;
@@ -293,18 +352,70 @@ module clock_gate_tb;
     rst_pix_n = 1'b1;
   endtask
 
+  // Host register transfers
+  // A transfer ends at the clock edge that closes the reg_ack cycle, so the request falls just after that edge.
+  localparam logic [11:0] ADDR_COMMIT = 12'h002;
+  localparam logic [11:0] ADDR_KNEE = 12'h004;
+  localparam logic [11:0] ADDR_FRAME_COUNT = 12'h101;
+  localparam logic [11:0] ADDR_TABLE = 12'h800;
+  int host_transfers = 0;
+
+  task automatic host_transfer(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata);
+    bit acked;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    acked = 1'b0;
+    for (int i = 0; i < 100 && !acked; i++) begin
+      @(negedge clk_reg);
+      acked = (reg_ack === 1'b1);
+      rdata = reg_rdata;
+    end
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    host_transfers++;
+    if (!acked) flag_error($sformatf("no reg_ack for address 0x%03h", address));
+  endtask
+
+  task automatic host_reads(string when);
+    logic [31:0] count;
+    logic [31:0] word;
+    host_transfer(1'b0, ADDR_FRAME_COUNT, '0, count);
+    host_transfer(1'b0, ADDR_TABLE, '0, word);
+    $display("clock_gate: %s: FRAME_COUNT reads %0d, and a calibration word read", when, count);
+  endtask
+
   // Run the workload
+  // The host writes KNEE with its reset value and commits it, so that a configuration copy follows every pixel
+  // reset, and it reads status and the table during a frame and in one vertical blanking.
   initial begin
+    logic [31:0] unused;
     $display("clock_gate: both resets low");
     fork
       #130 rst_pix_n = 1'b1;
       #170 rst_reg_n = 1'b1;
     join
     idle(40);
+    host_transfer(1'b1, ADDR_KNEE, 32'hF00, unused);
+    host_transfer(1'b1, ADDR_COMMIT, '0, unused);
+    $display("clock_gate: KNEE written and committed");
+    idle(400);
 
     send_frame(6, 280, VBLANK_MIN);
-    send_frame(4, HBLANK_MIN, 5000);
+    fork
+      send_frame(4, HBLANK_MIN, 5000);
+      begin
+        repeat (3000) @(negedge clk_pix);
+        host_reads("during a frame");
+      end
+    join
     send_frame(6, 40, VBLANK_MIN + 100);
+    host_reads("in the vertical blanking");
+    idle(400);
 
     $display("clock_gate: frame cut by a pixel reset in row 3");
     send_line(6, 0, COLS - 1);
@@ -325,6 +436,17 @@ module clock_gate_tb;
     idle(2000);
     send_frame(4, 280, VBLANK_MIN);
 
+    // Report each gate
+    // A gate that never opens in this run is not shown to gate anything, so it counts as an error.
+    close_quiet();
+    for (int k = 0; k < GATE_COUNT; k++) begin
+      $display("clock_gate: gate %s clock %s flops %0d edges %0d blanking_edges %0d worst %0d", gate_name[k],
+               gate_clock[k], gate_flops[k], gate_edges[k], gate_quiet_edges[k], gate_worst[k]);
+      if (gate_edges[k] == 0) flag_error($sformatf("%s never opened", gate_name[k]));
+      if (gate_over[k] > 0)
+        $display("clock_gate: %s over the limit in %0d blanking windows", gate_name[k], gate_over[k]);
+    end
+
     // Check the totals
     if (output_lines == 0 || window_edges == 0 || pipe_edges == 0) flag_error("no output or no gated edge at all");
     if (quiet_windows < 20) flag_error($sformatf("only %0d blanking windows checked", quiet_windows));
@@ -338,6 +460,9 @@ module clock_gate_tb;
              late_edges_line, late_edges_frame, late_edges_reset);
     $display("clock_gate: %0d columns left the line store, %0d without a matching input", store_columns,
              stray_columns);
+    $display("clock_gate: %0d gates held to %0d cycles in %0d blanking windows without host access, %0d windows with host access, %0d host transfers",
+             GATE_COUNT, GATE_IDLE_LIMIT, gate_windows, host_windows, host_transfers);
+    if (gate_windows < 20) flag_error($sformatf("only %0d blanking windows without host access", gate_windows));
     if (errors == 0) $display("clock_gate: PASS");
     else $display("clock_gate: FAIL, %0d errors", errors);
     $finish;
