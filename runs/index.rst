@@ -255,6 +255,15 @@ router's own markers unless the row says KLayout.
      -
      - 0 (KLayout, 862 rules each)
      -
+   * - power-1
+     - 981815b layouts, 139b1fa RTL
+     - revision A's power on the video window, tree and registers
+     -
+     -
+     -
+     -
+     -
+     - 47.51 mW at 110 MHz, 49.56 mW at 115 MHz
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
