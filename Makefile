@@ -152,6 +152,8 @@ signoff-base: gds views
 	signoff run signoff/alrescha.toml $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan ROUTED_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	scripts/heavy_edge.sh $(FLOW_DIR)/6_final.odb $(SIGNOFF_OUT) || status=1; \
+	tests/heavy_edge_bad.sh $(FLOW_DIR)/6_final.odb $(SIGNOFF_OUT) build/heavy_edge_bad || status=1; \
 	$(MAKE) --no-print-directory check-scan test-check-scan check-clock-gate || status=1; \
 	NETLIST=$(SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(SIGNOFF_OUT)/layout/final.v || status=1; \
@@ -164,6 +166,7 @@ signoff-eco: eco eco-views
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(ECO_DIR)/final/6_final.odb ROUTED_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	scripts/heavy_edge.sh $(ECO_DIR)/final/6_final.odb $(ECO_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(ECO_SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status
