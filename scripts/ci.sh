@@ -44,6 +44,7 @@ step register-activity make register-activity
 step test-register-activity make test-register-activity
 step bench-extra make bench-extra
 step test-bench-table-write make test-bench-table-write
+step test-extra-bench tests/extra_bench_bad.sh build/ci/extra_bench_bad
 step place make place
 step constraints make check-constraints
 step test-constraints tests/check_constraints_bad.sh build/flow/place.odb
