@@ -10,7 +10,8 @@ N1 to N13 from a second review of that change once its mapping onto spare cells 
 final; rows N14 to N16 are weaknesses that its tests left. The last column names the bench run, assertion, script or
 run record that covers the row. Bench runs are the `+test=` names of the top-level testbench. Rows M1 to N16 are the
 record of release 1.2, and the scripts, tests, make targets and metal levels that their last column names are in that
-release's commit, 981815b, where runs fix1-1 and fix1-2 were made.
+release's commit, 981815b, where runs fix1-1 and fix1-2 were made. Rows B1 to B3 come from the review of the plan of
+revision B, the lower-power revision of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,32 @@ release's commit, 981815b, where runs fix1-1 and fix1-2 were made.
      - low
      - Kept; the metal script writes both from the database.
      - ``make check-floorplan`` with USED_SPARES and its bad inputs
+   * - B1
+     - Decap derived again from revision B's mean clock and flop charge falls to about 0.83 nF. Gating makes the
+       charge vary from cycle to cycle: all 256 line-store read-word flops load on one edge of every four-pixel group
+       while the window and pipe gates stay open, so a heavy video edge still draws about revision A's 92 pC, and
+       0.83 nF then droops about 75 mV against the 60 mV allowed. `signoff` judges only static drop.
+     - high
+     - The decap comes from the heaviest video edge, with every gate that can open in that cycle open, and is never
+       less than revision A's 1.061 nF.
+     - specification, Decoupling capacitance; ``scripts/heavy_edge.sh`` and ``make check-floorplan`` with
+       ``ROUTED_DB`` on revision B's routed database
+   * - B2
+     - The power figure counted the whole workload run, 44% of which is the table load before the first frame with
+       the window and pipe gates shut, so a revision B reading 28.5 mW on that figure could still draw over 30 mW
+       while streaming. The plan also quoted release 1.0's 32.3 mW as the baseline.
+     - medium
+     - Power is judged from the bench's `workload_start_ns` to its `workload_end_ns` at every level, set in the
+       limits, and the goals are restated from revision A on that window: 47.51 mW at 110 MHz (goal 40.0 mW) and
+       49.56 mW at 115 MHz (goal 41.63 mW).
+     - run power-1 (revision A at both levels); `signoff`'s power check at both levels of revision B
+   * - B3
+     - A gate enabled only by its group's load condition blocks the group's synchronous reset: held low for 125 ns
+       in mid-frame, `rst_pix_n` clears `stage_update`, `staging_valid` and the error sets in the first cycle, no
+       gated edge arrives, and the shadows, the mismatch accumulators, PIX_ERRORS and FRAME_COUNT keep their old
+       values; from a random start in gate simulation the accumulators are never set.
+     - medium
+     - Each gate's enable is its group's load condition OR the group's synchronous reset, and the configuration
+       gate of `clk_reg` opens during the register reset.
+     - bench runs `resets_pix` and `resets_sweep`; the extra bench's reset tests; `signoff`'s gate simulation from
+       random starts at both levels

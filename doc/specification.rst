@@ -216,6 +216,122 @@ Clock gates (`alr_clock_gate`, wrapping sg13g2_slgcp_1) stop the clocks of the w
 blend registers when no pixel is in flight, which covers blanking after the flush. `u_clock_gate_window` clocks the
 window's shift registers and opens with a valid column out of normalize. `u_clock_gate_pipe` clocks the rest and
 opens while any of those stages holds a pixel, and during reset so that the synchronous reset reaches them. Their test enable is `scan_en`.
+
+Registers that hold their value in most cycles have gates of their own, so that their flops and the leaves of the
+tree under them stop between loads. A register group gets a gate when its flops take a new value in well under half
+of the workload's cycles and it has about 16 flops or more (run power-1 gives each register's load fraction). Each
+gate's enable is the group's load condition, OR its synchronous reset where it has one, so that a reset in
+mid-frame still reaches the group while every load condition is low. The enables come from flops through one or two
+gates, because a gate's latch closes at the gate's own clock arrival, which is earlier than its sinks'. The
+configuration registers of `clk_reg` have an asynchronous reset; their gate opens during that reset too, so that a
+simulator applies it. The test enable of every gate is `scan_en`, so every chain shifts through the gated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Flops
+     - Enable
+     - Open on the workload
+   * - `u_line_store.u_clock_gate_capture`
+     - `clk_pix`
+     - `captured`, the read words of the four line macros
+     - 256
+     - the cycle after a macro read (`read_done`)
+     - 24.8%
+   * - `u_calib.u_clock_gate_table`
+     - `clk_pix`
+     - `table_word`, the pipeline's calibration words
+     - 128
+     - `pipe_capture`
+     - 24.8%
+   * - `u_line_store.g_lane[0..2].u_clock_gate`
+     - `clk_pix`
+     - `assembly`, one lane each
+     - 16 each
+     - a valid sample in the lane's column
+     - 24.9% each
+   * - `u_line_store.g_lane[3].u_clock_gate`
+     - `clk_pix`
+     - `hold`, the word written to the line macro
+     - 64
+     - a valid sample in the fourth column
+     - 24.9%
+   * - `u_calib.u_clock_gate_host`
+     - `clk_pix`
+     - `host_word`
+     - 64
+     - `host_capture`
+     - 0.3%
+   * - `u_mismatch.g_acc[0..3].u_clock_gate`
+     - `clk_pipe`
+     - the accumulator of one channel
+     - 24 each
+     - the channel's update, or `srst`
+     - 5.2% each
+   * - `u_regs.u_clock_gate_command`
+     - `clk_pix`
+     - `tab_we`, `tab_addr`, `tab_wdata`
+     - 44
+     - an accepted request
+     - 0.3%
+   * - `u_regs.u_clock_gate_rdata`
+     - `clk_pix`
+     - `pix_rdata`
+     - 32
+     - a status read served, or table read data returned
+     - 0.3%
+   * - `u_regs.u_clock_gate_staging`
+     - `clk_pix`
+     - `stage_*`
+     - 77
+     - a configuration copy served
+     - under 0.01%
+   * - `u_regs.u_clock_gate_shadow`
+     - `clk_pix`
+     - `cfg_*`, the shadows
+     - 77
+     - frame start with staging valid, or `pix_srst`
+     - under 0.01%
+   * - `u_regs.u_clock_gate_count`
+     - `clk_pix`
+     - `frame_count`
+     - 16
+     - a frame sent, or `pix_srst`
+     - under 0.01%
+   * - `u_regs.u_clock_gate_config`
+     - `clk_reg`
+     - CONTROL, KNEE, DCG_RATIO and the zone registers
+     - 77
+     - a local register write, or the register reset
+     - under 0.01%
+   * - `u_regs.u_clock_gate_snapshot`
+     - `clk_reg`
+     - `snap_*`
+     - 77
+     - a COMMIT write
+     - under 0.01%
+   * - `u_regs.u_clock_gate_xfer_host`
+     - `clk_reg`
+     - `xfer_write`, `xfer_addr`, `xfer_wdata`
+     - 44
+     - a host access's request raised
+     - 1.4%
+   * - `u_regs.u_clock_gate_xfer_copy`
+     - `clk_reg`
+     - `xfer_*` of the configuration
+     - 77
+     - a copy's request raised
+     - under 0.01%
+
+The fractions are of the clock's cycles on the workload's video window (``make register-activity``, commit aa49185);
+the window and pipe gates are open in 99.5% and 99.6% of them. Every gate is shut in blanking after the drain, at
+most two cycles aside for a frame-end count and a configuration copy (``make check-clock-gate``). The window,
+direction and most pipeline registers load in every active cycle and stay on the window and pipe gates alone; the
+status errors (9 flops) and the one-bit flags are below the group size. The mismatch accumulators sit behind two
+gates in series, the pipe gate and their own; the loop keeps its slack at 115 MHz (see the run records).
 Full scan uses eight chains, balanced within each domain and stitched by placement. The macros' BIST ports are tied
 off and A_DLY is tied high in the wrapper `alr_sram_512x64`.
 
@@ -309,9 +425,9 @@ Outline
 The six macros cover 6 x 784.48 x 191.34 um = 0.901 mm2. The core is sized for 53% utilization at the floorplan,
 standard cells and macros counted together over the core, from the cell area of the first synthesis, and has a
 1.6 to 1 aspect ratio with its long side east-west. With about 0.5 mm2 of cells this is 1.40 mm2 / 0.53 = 2.65 mm2,
-a core of about 2.06 x 1.29 mm. The floorplan script computes the outline from the synthesized area, so these
-figures move with the netlist. The netlist of the frozen RTL gives a core of 2007.84 x 1254.96 um (2.52 mm2) at
-52.9%, in a die of 2044.32 x 1277.64 um.
+a core of about 2.06 x 1.29 mm. Revision A's netlist gave a core of 2007.84 x 1254.96 um (2.52 mm2) at 52.9%, in a
+die of 2044.32 x 1277.64 um. Revision B keeps that outline, with its pins and macros, so the core is fixed in the
+flow settings; its netlist, without the enable multiplexers of the gated registers, starts at 52.4%.
 
 Channel and gaps
 ~~~~~~~~~~~~~~~~
@@ -336,25 +452,25 @@ register tree enters the channel through the spine, where four of its buffers st
 In the first clock tree run (run cts-1 in the run table) the latest sinks were the input registers at the west end
 of the channel, reached from the spine over a 560 um branch.
 
-The targets are met all the same. Insertion is the latest late-derated arrival of `clk_pix` at a flop or macro clock
-pin, and skew is the latest minus the earliest such arrival, measured by the project's own check on the routed base
-revision of release 1.1 (run signoff-5). Its earliest sink is a spare flop.
+Insertion is the latest late-derated arrival of `clk_pix` at a flop or macro clock pin, and skew is the latest minus
+the earliest such arrival, measured by the project's own check (``make check-clock``) on the routed base revision.
+Revision A met them at 2.155 and 0.498 ns at the slow corner (release 1.1, run signoff-5); revision B's figures are
+in the README and its run records.
 
-.. list-table::
-   :header-rows: 1
+Revision B builds the tree for power. Run power-1 found every buffer of revision A's tree a buf_16, leaves included,
+though a leaf drives at most eight flops within 60 um: left to choose, the tree builder sized each leaf for a wire
+across the die and took the fastest buffer for the trunk, and it added 152 dummy loads and 27 delay buffers. The
+flow now names the sizes: buf_4 at the leaves, buf_16 on the trunk, buf_8 at the other branch levels and for the
+delay buffers, and no dummy loads. Three steps follow the builder (``flow/scripts/clock_balance.tcl``):
 
-   * - `clk_pix`
-     - Slow corner
-     - Fast corner
-     - Target
-   * - Insertion delay
-     - 2.155 ns
-     - 0.940 ns
-     - 2.7 ns
-   * - Skew
-     - 0.498 ns
-     - 0.238 ns
-     - 0.6 ns
+- A tree net that drives more than eight loads gets new buffers for its loads in groups of up to eight. On a small
+  gated group the builder hung every leaf on the subtree's root buffer, 16 to 32 of them.
+- A branch buffer whose edge reaches its loads slower than 0.12 ns (estimated, slow corner) becomes a buf_16. On the
+  routed wires of a first trial, a buf_8 at the last branch level gave the far leaves a 0.39 ns edge, the leaves
+  then took 0.48 ns, and those sinks were the latest by 0.3 ns.
+- The delay buffers above the latest sink are taken out one at a time, nearest the root first, while neither the
+  latest arrival nor the skew grows. The builder pads the short gated branches to meet the deepest one and
+  overshoots.
 
 Port budgets are counted from the mean clock arrival at the registers, so insertion delay does not eat into the
 input and output budgets.

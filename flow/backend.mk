@@ -9,7 +9,7 @@ CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/place.stamp flow/scripts/cts.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/place.stamp flow/scripts/cts.tcl flow/scripts/clock_balance.tcl
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
 	IN_DB=$(FLOW_DIR)/place.odb OUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log

@@ -62,10 +62,16 @@ detailed_placement
 # Build the trees of clk_pix, its gated branches and clk_reg
 # Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster takes 8 sinks at most.
 # Tree buffers stand up to 400 um apart. At 100 um the pixel clock's insertion was 3.2 ns, at 400 um 2.7 ns.
+# Name every buffer size. Left to choose, the builder takes buf_16: it sizes each leaf buffer for a wire across
+# the die, though it drives 8 flops within 60 um. The root size also sets the last branch level and the delay
+# buffers. Dummy loads cost 0.5 mW and moved skew by under 5 ps.
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_8 \
+    -tree_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
@@ -82,6 +88,18 @@ check_placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Split over-fanout tree nets, size up slow branches and trim the padding above the latest sinks
+source [file dirname [info script]]/clock_balance.tcl
+split_clock_fanout 8
+detailed_placement
+estimate_parasitics -placement
+upsize_slow_branches 0.12
+detailed_placement
+estimate_parasitics -placement
+trim_latest_padding 40
+detailed_placement
 estimate_parasitics -placement
 
 # Report timing before repair

@@ -30,16 +30,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
-# Size the core for the target utilization, on whole rows and sites
+# Take the core of the kept outline, on whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+lassign $core_size core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 \
+        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not on whole rows and sites"
+}
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -209,6 +209,27 @@ foreach net [$block getNets] {
 }
 puts "post_route: buffered $branch_registers registers on clock tree branches"
 
+# Buffer the slow drivers of the paths near the limit, then size their cells
+# Some gates that the kit has in one drive strength only (xor2, xnor2, nand3) drive long routed nets with
+# edges near 1 ns on the direction unit's score paths. A buffer at each driver with an edge over 0.35 ns on the
+# ten worst paths into any endpoint within 0.15 ns takes the long net over, as the ECO rounds do.
+set slow_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 10 -slack_max 0.15] {
+    foreach pin [[$path_end path] pins] {
+        if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] > 0.35} {
+            dict set slow_drivers [get_full_name $pin] 1
+        }
+    }
+}
+foreach name [dict keys $slow_drivers] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    buffer_at $iterm [get_nets -of_objects [get_pins $name]]
+}
+puts "post_route: buffered [dict size $slow_drivers] slow drivers near the setup limit"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200 -skip_buffering -skip_gate_cloning
+
 # Repair on the extracted wires
 # Only the nets that change lose their extracted parasitics, so the margins cover the detailed routes
 # that those few nets will take. Hold buffers must leave 0.2 ns of setup slack.

@@ -17,8 +17,9 @@ set func_sdc $flow_root/flow/constraints/alrescha_func.sdc
 set shift_sdc $flow_root/flow/constraints/alrescha_shift.sdc
 
 # Floorplan
-set target_utilization 0.53
-set aspect_ratio 1.6
+# The core of revision A, sized for 53% utilization of its netlist, stays: revision B keeps the outline, pins and
+# macros, and its smaller netlist starts at about 52%.
+set core_size {2007.84 1254.96}
 set die_margin_y 11.34
 set die_margin_x 18.24
 set west_gap 50.0
@@ -61,11 +62,12 @@ set hold_margin 0.03
 # AC analysis of the kit's transistor netlist at the typical corner (specification, Decoupling capacitance).
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2}
 set decap_cells {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
-# The block needs 1.034 nF between VDD and VSS. The flow asks for 1.07 nF, since whole cells in the gaps fall about
-# 2% short of each tile's share. Decap is spread over tiles in proportion to the current that the power analysis
+# The block needs at least revision A's 1.061 nF between VDD and VSS, since a gated revision's heaviest edge draws
+# about what revision A's every edge did. The flow asks for 1.09 nF, since whole cells in the gaps fall about 2%
+# short of each tile's share. Decap is spread over tiles in proportion to the current that the power analysis
 # gives each tile's cells, and takes at most 70% of a free gap, leaving at least 12 sites of it free in one piece.
-set decap_needed_pf 1034.0
-set decap_target_pf 1070.0
+set decap_needed_pf 1061.0
+set decap_target_pf 1090.0
 set decap_tile 60.0
 set decap_free_share 0.7
 set decap_keep_sites 12

@@ -1,0 +1,295 @@
+# Clock tree fan-out and balance
+
+# Split each tree net that drives more than eight loads
+# On a small gated group the builder can hang every leaf buffer on the subtree's root buffer, 16 to 32 of them,
+# over the fanout limit of 8. The loads go to new buffers in groups of up to eight, ordered along the longer side.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [$load getAvgXY] found x y
+                    lappend loads [list $x $y [$load getInst] [[$load getMTerm] getName]]
+                }
+            }
+            if {[llength $loads] <= $limit} {
+                continue
+            }
+            set xs [lmap load $loads {lindex $load 0}]
+            set ys [lmap load $loads {lindex $load 1}]
+            set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+            set loads [lsort -real -index $axis $loads]
+            set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+            set size [expr {([llength $loads] + $groups - 1) / $groups}]
+            for {set first 0} {$first < [llength $loads]} {incr first $size} {
+                set group [lrange $loads $first [expr {$first + $size - 1}]]
+                set pins {}
+                foreach load $group {
+                    set pin [get_pins -quiet "[[lindex $load 2] getName]/[lindex $load 3]"]
+                    if {[llength $pin] != 1} {
+                        error "cts: no single pin [[lindex $load 2] getName]/[lindex $load 3]"
+                    }
+                    lappend pins $pin
+                }
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    set sum_x [expr {$sum_x + [lindex $load 0]}]
+                    set sum_y [expr {$sum_y + [lindex $load 1]}]
+                }
+                set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+                set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+                insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+                    -buffer_name clkbuf_split_$count -net_name clknet_split_$count
+                set leader [lindex $group 0]
+                [[[lindex $leader 2] findITerm [lindex $leader 3]] getNet] setSigType CLOCK
+                incr count
+            }
+            puts "cts: [$net getName] drove [llength $loads] loads, now $groups buffers"
+        }
+    }
+    return $count
+}
+
+# Give the slow branch buffers the largest size
+# With a buf_8 at the last branch level, an edge arriving at the far leaves of a long branch is slow. On the routed
+# wires it came to 0.39 ns, the leaf then took 0.48 ns, and those sinks were the latest by 0.3 ns.
+proc upsize_slow_branches {slew_limit} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set count 0
+    foreach inst [get_cells clkbuf_*] {
+        set name [get_full_name $inst]
+        if {[get_property $inst ref_name] eq "sg13g2_buf_16"} {
+            continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        }
+        if {$worst > $slew_limit} {
+            [[ord::get_db_block] findInst $name] swapMaster $master
+            incr count
+        }
+    }
+    puts "cts: $count branch buffers with an edge over $slew_limit ns at their loads made sg13g2_buf_16"
+    return $count
+}
+
+# Latest and earliest late arrival over the pixel clock's sinks
+proc pixel_clock_arrivals {} {
+    set sinks [get_pins -quiet [all_registers -clock clk_pix -edge_triggered -clock_pins]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend sinks [get_pins [$inst getName]/A_CLK]
+        }
+    }
+    set latest -1e30
+    set earliest 1e30
+    set latest_pin ""
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return [list $latest $earliest $latest_pin]
+}
+
+# Amount by which a sink was already made earlier
+proc lowered_by {lowered sink} {
+    if {[dict exists $lowered $sink]} {
+        return [dict get $lowered $sink]
+    }
+    return 0.0
+}
+
+# Take a buffer out and join its loads to its input net
+proc bypass_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach term [$out_net getITerms] {
+        if {[$term getInst] ne $inst} {
+            lappend loads $term
+        }
+    }
+    foreach term $loads {
+        $term disconnect
+        $term connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
+# Sinks of the pixel clock below a tree cell, through buffers and gates
+proc sinks_below {inst} {
+    set found {}
+    set queue [list $inst]
+    while {$queue ne {}} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net [[$cell findITerm [expr {[[$cell getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+                lappend queue $load_inst
+            } elseif {[[$load getMTerm] getName] in {CLK A_CLK}} {
+                lappend found [get_pins "[$load_inst getName]/[[$load getMTerm] getName]"]
+            }
+        }
+    }
+    return $found
+}
+
+# Remove the padding that makes branches later than they need be
+# The tree builder pads short branches with chains of delay buffers to meet the gated and macro branches, judged on
+# estimated wires. On the routed wires the gated branches come out earlier than the rest, so the padding overshoots.
+# Going from the root down, a delay buffer inside a chain goes when every sink below it stays at least the margin
+# after the earliest sink of the pixel clock. Only a buffer that drives one other buffer goes, so that no driver
+# takes a heavier load.
+proc trim_delay_buffers {margin} {
+    lassign [pixel_clock_arrivals] latest earliest pin
+    set floor [expr {$earliest + $margin}]
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend chain [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] $inst]
+        }
+    }
+    set lowered [dict create]
+    set removed 0
+    foreach entry [lsort -real -index 0 $chain] {
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        set loads {}
+        foreach term [[[$inst findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [[[$term getInst] getMaster] getName]
+            }
+        }
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [lindex $loads 0]]} {
+            continue
+        }
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [lindex $entry 0]}]
+        set sinks [sinks_below $inst]
+        set low 1e30
+        foreach sink $sinks {
+            set low [expr {min($low, [get_property $sink arrival_max_rise] - [lowered_by $lowered $sink])}]
+        }
+        if {$sinks eq {} || $low - $delay < $floor} {
+            continue
+        }
+        foreach sink $sinks {
+            dict set lowered $sink [expr {[lowered_by $lowered $sink] + $delay}]
+        }
+        bypass_buffer $inst
+        incr removed
+    }
+    puts [format "clock: %d delay buffers removed, latest %.3f ns and earliest %.3f ns before" $removed $latest $earliest]
+    return $removed
+}
+
+# Latest sink's padding, nearest the root first
+proc delay_buffers_above {pin} {
+    set found {}
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set driver ""
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]]} {
+            set found [linsert $found 0 $inst]
+        }
+        set iterm [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} {
+            break
+        }
+    }
+    return $found
+}
+
+# Put a bypassed buffer back as it was
+proc restore_buffer {undo} {
+    lassign $undo name master location net_name loads
+    set block [ord::get_db_block]
+    set in_net [[lindex $loads 0] getNet]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block $net_name]
+    $out_net setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm X] connect $out_net
+    foreach term $loads {
+        $term disconnect
+        $term connect $out_net
+    }
+}
+
+# Remove the padding above the latest sinks, on estimated wires
+# Each step takes out a delay buffer above the latest sink, the one nearest the root first, and keeps the change
+# unless the latest arrival or the skew grows by more than 2 ps.
+proc trim_latest_padding {steps} {
+    lassign [pixel_clock_arrivals] latest earliest pin
+    set tried [dict create]
+    for {set step 0} {$step < $steps} {incr step} {
+        set chain {}
+        foreach inst [delay_buffers_above $pin] {
+            if {![dict exists $tried [$inst getName]]} {
+                lappend chain $inst
+            }
+        }
+        if {$chain eq {}} {
+            break
+        }
+        set inst [lindex $chain 0]
+        set undo [list [$inst getName] [$inst getMaster] [$inst getLocation] [[[$inst findITerm X] getNet] getName] \
+            [lsearch -all -inline -not -exact [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]]
+        dict set tried [$inst getName] 1
+        bypass_buffer $inst
+        estimate_parasitics -placement
+        lassign [pixel_clock_arrivals] new_latest new_earliest new_pin
+        if {$new_latest <= $latest + 0.002 && $new_latest - $new_earliest <= $latest - $earliest + 0.002} {
+            puts [format "cts: removed %s, latest %.3f ns, skew %.3f ns" [lindex $undo 0] $new_latest \
+                [expr {$new_latest - $new_earliest}]]
+            set latest $new_latest
+            set earliest $new_earliest
+            set pin $new_pin
+        } else {
+            puts [format "cts: kept %s, without it the latest would be %.3f ns and the skew %.3f ns" \
+                [lindex $undo 0] $new_latest [expr {$new_latest - $new_earliest}]]
+            restore_buffer $undo
+            estimate_parasitics -placement
+        }
+    }
+}
