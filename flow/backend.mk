@@ -26,14 +26,21 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/post_route.stamp: $(FLOW_DIR)/route.stamp FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/post_route.tcl
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/post_route.stamp | $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_repaired.odb: $(FLOW_DIR)/post_route.stamp | $(FLOW_DIR)/5_route.odb
 	IN_DB=$(FLOW_DIR)/5_route.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/post_route.tcl 2>&1 | tee $(FLOW_DIR)/post_route.log
+
+# Electrical fix on the repaired layout's own extraction
+$(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/post_route.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/fix.tcl eco/common.tcl eco/extract.tcl
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/fix.stamp | $(FLOW_DIR)/5_repaired.odb
+	IN_DB=$(FLOW_DIR)/5_repaired.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports/fix $(OPENROAD) flow/scripts/fix.tcl 2>&1 | tee $(FLOW_DIR)/fix.log
 
 # Layout stream and picture
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/post_route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/finish.tcl flow/scripts/picture.py
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/fix.stamp FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/fix.stamp flow/scripts/finish.tcl flow/scripts/picture.py
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
 	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
