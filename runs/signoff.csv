@@ -2,20 +2,20 @@ name,figure,value
 alrescha,bench_pixels_per_kcycle,1000
 alrescha,bench_workload_end_ns,1.26455e+06
 alrescha,bench_workload_start_ns,561649
-alrescha,cell_area_um2,574268
+alrescha,cell_area_um2,548644
 alrescha,core_area_um2,2.51976e+06
 alrescha,die_area_um2,2.61191e+06
 alrescha,excepted_endpoints,648
 alrescha,exceptions,14
-alrescha,hold_slack_ns,0.058244
+alrescha,hold_slack_ns,0.034731
 alrescha,max_delays_ns,8
 alrescha,outline_aspect,1.60008
 alrescha,period_ns,9.0909
-alrescha,power_mw,32.645
-alrescha,setup_slack_ns,0.251432
-alrescha,synth_cells,37423
-alrescha,timed_endpoints,14916
-alrescha,wire_length_um,1.80719e+06
+alrescha,power_mw,34.6014
+alrescha,setup_slack_ns,0.236313
+alrescha,synth_cells,35101
+alrescha,timed_endpoints,14966
+alrescha,wire_length_um,1.77872e+06
 alrescha_eco115,bench_pixels_per_kcycle,1000
 alrescha_eco115,bench_workload_end_ns,1.23538e+06
 alrescha_eco115,bench_workload_start_ns,561649
