@@ -148,14 +148,13 @@ the block's area on every layer, outside the macros, within the spacing rules to
 Decap and spare cells
 ---------------------
 
-The base revision carries 31,711 decap cells between VDD and VSS (28,047 sg13g2_decap_8 and 3,664 sg13g2_decap_4),
-about 1.06 nF by the estimate of the Alrescha-HDR Specification, section Decoupling capacitance, on 0.383 mm2 of
-the core. The ECO revision keeps every one of them in place. They stand in the free sites of the rows, spread by the
-supply current of 60 um tiles: 56.9% of the decap lies in the main band, which draws 87.9% of the current but has
-little free room, 35.4% in the line-store channel (6.5% of the current) and 7.6% in the register block (5.6%) (run
-signoff-5, ``make check-floorplan``). The block's decap covers its own switching only; the die's decap, package and
-regulator must supply the die's current at lower frequencies. With decap, the cells and macros cover 73.7% of the
-core; 0.598 mm2 of free sites remain, taken by plain fill.
+The base revision carries 32,199 decap cells between VDD and VSS (28,711 sg13g2_decap_8 and 3,488 sg13g2_decap_4),
+about 1.08 nF by the estimate of the Alrescha-HDR Specification, section Decoupling capacitance, against the 1.066 nF
+that the heaviest video edge needs with every clock gate open. The ECO revision keeps every one of them in place.
+They stand in the free sites of the rows, spread by the supply current of 60 um tiles: 56.6% of the decap lies in
+the main band, which draws 94.1% of the current but has little free room, 35.2% in the line-store channel (2.3% of
+the current) and 8.2% in the register block (3.5%) (run power-2, ``make check-floorplan``). The block's decap covers
+its own switching only; the die's decap, package and regulator must supply the die's current at lower frequencies.
 
 400 spare cells in 40 clusters allow a functional fix that changes the metal masks only. A cluster holds two
 sg13g2_inv_2, two sg13g2_nand2_2, two sg13g2_nor2_2, one sg13g2_mux2_2, two sg13g2_buf_4 and one sg13g2_dfrbpq_1,
@@ -170,10 +169,11 @@ Clock entry and insertion delay
 -------------------------------
 
 `clk_pix` enters on the west edge at the southwest corner and drives a sg13g2_buf_16 root buffer at the pin.
-`clk_reg` enters on the south edge below the register block and has its own root buffer. The figures below are
-the project's own clock check on the routed base revision of release 1.1 (run signoff-5 in the run table). Insertion is the latest
-arrival of `clk_pix` at a flop or macro clock pin with the 5% late derate, and skew the latest minus the earliest
-such arrival.
+`clk_reg` enters on the south edge below the register block and has its own root buffer. 22 clock gates inside
+the block stop the register groups that hold their value (the Alrescha-HDR Specification, section Clocks, resets
+and test). The figures below are the project's own clock check on the routed base revision of revision B (run
+power-2 in the run table). Insertion is the latest arrival of `clk_pix` at a flop or macro clock pin with the 5%
+late derate, and skew the latest minus the earliest such arrival.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +182,11 @@ such arrival.
      - `clk_pix` insertion delay
      - `clk_pix` skew
    * - slow (1.08 V, 125 C)
-     - 2.155 ns
-     - 0.498 ns
+     - 2.492 ns
+     - 0.499 ns
    * - fast (1.32 V, -40 C)
-     - 0.940 ns
-     - 0.238 ns
+     - 1.065 ns
+     - 0.232 ns
 
 The typical corner and `clk_reg` are not measured by that check. For the die's clock tree, treat the block's `clk_pix`
 pin as a sink with the insertion delay above. In static timing the Liberty models carry the insertion delay
@@ -261,9 +261,10 @@ reset synchronizers, so the tester drives both resets directly and changes them 
      - `clk_reg`
      - 332
 
-The lengths are from the routed base revision of release 1.1 (run signoff-5). The 40 spare flops are on no chain. In
-revision B the flop of the SPD clip flag (``u_regs.spd_clipped``) is an ordinary scan flop, which the flow puts in a
-`clk_pix` chain like any other, so take your tester patterns from the views of the revision that your die takes.
+The lengths are from the routed base revision of revision B (run power-2), the same as release 1.1's. The 40 spare
+flops are on no chain. In revision B the flop of the SPD clip flag (``u_regs.spd_clipped``) is an ordinary scan
+flop, which the flow puts in a `clk_pix` chain like any other, and the gated flops shift through their gates'
+test enable, so take your tester patterns from the views of the revision that your die takes.
 ``make check-scan`` traces the chains of a layout and prints each chain's length, domain and whether it inverts.
 Timing budgets of the scan ports are in the Alrescha-HDR Specification, section Timing budget.
 

@@ -574,6 +574,41 @@ typical corner that the power analysis uses (1.2 V).
      - 62.0 pC / 60 mV
      - 1.034 nF
 
+That table took the mean power of the whole workload run, which includes the table load before the first frame
+with the window and pipe gates shut. Revision B gates 20 more register groups, so the charge varies from edge to
+edge, and the decap is derived from its heaviest video edge instead: the power of the clock network and the
+flip-flops on the video window with every clock-tree net at its clock's own activity, so that every gate is open
+(``scripts/heavy_edge.sh`` on the routed base and `signoff`'s power run, run power-2). The decap is never less than
+revision A's 1.061 nF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (revision B, 110 MHz)
+     - Derivation
+     - Value
+   * - Video window power
+     - all cells and macros
+     - 34.60 mW
+   * - Clock network and flip-flops, every gate open
+     - 10.09 mW and 16.92 mW (6.84 and 13.54 mW as the workload runs)
+     - 27.01 mW
+   * - Charge at each rising edge
+     - 27.01 mW / (1.2 V x 110 MHz) / 2
+     - 102.3 pC
+   * - Charge that the supply gives in the window
+     - 34.60 mW / 1.2 V x 1.33 ns (mean `clk_pix` arrival at the registers, typical corner)
+     - 38.3 pC
+   * - Decap needed
+     - (102.3 pC - 38.3 pC) / 60 mV
+     - 1.066 nF
+   * - Decap inserted
+     - 28,711 sg13g2_decap_8 and 3,488 sg13g2_decap_4
+     - 1.082 nF
+
+By the same method on its video window, revision A would need 1.349 nF against the 1.061 nF that it carries; that
+release is not changed. The flow asks for 1.09 nF.
+
 The droop allowance follows from the timing corner. The slow corner times the cells at 1.08 V, 10% below the nominal
 supply. Half of that is left to the die's regulator, package and grid up to the block's pins, and the other half,
 60 mV, is the block's own. Its static drop, 0.7 mV, takes about 1% of it; the margin of the inserted decap over the
@@ -593,8 +628,8 @@ to the supply current of its cells, taken as each cell's power at the slow corne
 analysis of the grid takes it. Decap takes at most 70% of a free gap and leaves at least 12 sites (5.76 um) of it
 free in one piece, so that the repair after routing and the timing ECO find room beside the logic; gaps under 16
 sites get none. A tile's room is the sum over its gaps, what a full tile cannot take goes to the other tiles by their
-current, and what those cannot take goes to the rest by their room. The flow asks for 1.07 nF, since whole cells
-fall about 2% short of each tile's share. The dense main band has mostly short gaps and little room, so the channel,
+current, and what those cannot take goes to the rest by their room. Whole cells fall about 1 to 2% short of each
+tile's share, so the flow asks for more than it needs. The dense main band has mostly short gaps and little room, so the channel,
 where free sites are many, carries more decap than its share of the current. A first trial, which centred the decap
 in every gap, left only slivers of free sites, and the repair after routing then moved a cell 323 um (run route-6).
 

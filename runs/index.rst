@@ -264,6 +264,15 @@ router's own markers unless the row says KLayout.
      -
      -
      - 47.51 mW at 110 MHz, 49.56 mW at 115 MHz
+   * - power-2, revision B base
+     - 9d12c40
+     - sign-off, 110 MHz
+     - +0.236 ns
+     - 0
+     - +0.035 ns (shift, fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - 548,644 um2; 34.60 mW
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
