@@ -273,6 +273,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 548,644 um2; 34.60 mW
+   * - power-3, revision B 115 MHz
+     - 9d12c40
+     - three ECO rounds and sign-off, 115 MHz
+     - +0.118 ns
+     - 0
+     - +0.034 ns (shift, fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - 549,021 um2; 36.10 mW; 67 cells touched (0.17%)
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -11,83 +11,65 @@ tables.
 
 Two revisions are delivered from the same RTL, pins, outline, macros, flops and clock tree: the base revision at
 110 MHz, and the 115 MHz revision, reached by a timing ECO on the base's routed database that resizes, moves or adds
-standard cells. Both carry decap and 400 spare cells for metal-only fixes. This line builds revision B (release 2.0,
-in work), which keeps every function of release 1.2 and aims at lower power on sustained video. Its RTL holds the
-sticky flag PIX_FLAGS.SPD_CLIP, which tells the host when the blend clipped a pixel's scaled SPD sample to full scale
-(so that it can shorten the SPD exposure), and its ID reads 0x41480002. Release 1.2 made that flag in metal only, as
-metal revision 1 (ID 0x41480101), from 16 spare cells on the release 1.1 routed databases. The user documentation is
-in `doc/`: the specification (`doc/specification.rst`), the interface at the ports and registers
-(`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the design review table
-(`doc/design_review.rst`).
+standard cells. Both carry decap and 400 spare cells for metal-only fixes. This line builds revision B (release
+2.0), the same block at lower power on the same workload: 22 clock gates stop the register groups that hold their
+value, and the clock tree is built with buffers sized to their load. Its RTL holds the sticky flag PIX_FLAGS.SPD_CLIP,
+which tells the host when the blend clipped a pixel's scaled SPD sample to full scale (so that it can shorten the
+SPD exposure), and its ID reads 0x41480002. Release 1.2 made that flag in metal only, as metal revision 1 (ID
+0x41480101). The user documentation is in `doc/`: the specification (`doc/specification.rst`), the interface at the
+ports and registers (`doc/interface.rst`), the integration notes for the chip team (`doc/integration.rst`) and the
+design review table (`doc/design_review.rst`).
 
 ## Targets and results
 
-The figures below are those of releases 1.0 to 1.2, rebuilt from their commits (see Releases). Revision B's
-figures take their place once its sign-off has run.
+Revision B's figures come from `runs/power-2.rst` (the base, `make signoff-base RECORD=--record` at commit 9d12c40 in
+the working build folder) and `runs/power-3.rst` (the ECO rounds to 115 MHz at the same commit), which the release
+run `runs/release-4.rst` repeated on a clean checkout. Revision A's column is release 1.2 (commit 981815b, runs
+signoff-5, eco-2, fix1-1, fix1-2 and power-1), for comparison; earlier releases' figures are in their release
+records. `alrescha` is one flat level, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty
+views of the macro.
 
-Release 1.1 figures come from `runs/signoff-5.rst` (the base revision, `make signoff` in the working build folder
-with the flow of the release 1.1 commit) and `runs/eco-2.rst` (the ECO rounds at the same commit), which the release
-run `runs/release-2.rst` repeated exactly on a clean checkout of commit 4e7a19b (equal DEFs). Release 1.0 figures are those of `runs/signoff-4.rst` and
-`runs/eco-1.rst`. `alrescha` is one flat level, so its own timing is the flat timing. SRAM figures rest on the kit's
-Liberty views of the macro.
+| Target | Specification | Revision B base, 110 MHz | Revision B, 115 MHz | Revision A (release 1.2), base / 115 MHz |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS and the own checks | PASS | ECO_SIGNOFF | PASS / PASS |
+| Power on the video window (`signoff`, typical corner) | at most 40.0 mW at 110 MHz, 41.63 mW at 115 MHz | 34.60 mW | ECO_POWER | 47.51 / 49.56 mW |
+| of it: clock network, flip-flops, logic, macros | | 6.84, 13.54, 8.36, 5.86 mW | ECO_PARTS | 16.30, 16.75, 8.60, 5.85 mW (base) |
+| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.236 ns | ECO_SETUP | +0.279 / +0.115 ns |
+| Setup, fast corner | met | +3.534 ns | ECO_SETUPF | +3.228 / +3.043 ns |
+| Hold, fast and slow corners (functional) | met, 50 ps uncertainty | +0.085, +0.239 ns | ECO_HOLD | +0.058, +0.302 ns |
+| Scan shift, 25 MHz, setup and hold | met | +6.094, +0.035 ns | ECO_SHIFT | +5.659, +0.058 ns |
+| Placed standard cells (`placed_cells`, without fill and decap) | about 30,000 logic cells | 38,983 | ECO_CELLS | 40,368 / 40,376 |
+| Clock gates | | 22 | 22 | 2 |
+| Decap | the heaviest video edge with every gate open, at least 1.061 nF | 1.082 nF (32,199 cells), 1.066 nF needed | the same cells | 1.061 nF |
+| Spare cells | near 1% | 400 in 40 clusters, with 120 tie cells | the same | 16 used in metal revision 1 |
+| Utilization, routed, cells and macros over the core | 53% at floorplan (revision A's outline kept) | 52.4% at floorplan, 57.5% routed | ECO_UTIL | 52.9%, 58.5% |
+| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.063% (0.76 mV) | ECO_IR | 0.075% / 0.079% |
+| ECO cells touched | at most 4% of the base's functional standard cells | | ECO_TOUCHED | 43 (0.11%) |
+| `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.492, 1.065 ns | the same tree | 2.155, 0.940 ns |
+| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | ECO_SKEW | 0.498, 0.238 ns |
+| DRC, LVS | no marker | clean | ECO_DRC | clean; extra rules clean |
+| Outline | 1.6 to 1; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same |
+| Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same |
+| Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.0%; mutants 100% and 90% by the bench alone; extra bench of 4 runs | the same RTL | lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% |
 
-| Target | Specification | Release 1.0 base | Release 1.0, 115 MHz | Release 1.1 base | Release 1.1, 115 MHz | Release 1.2 base, metal 1 | Release 1.2, 115 MHz, metal 1 |
-|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS | PASS | PASS | PASS | PASS | PASS |
-| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.273 ns | +0.031 ns | +0.251 ns | +0.105 ns | +0.279 ns | +0.115 ns |
-| Setup, fast corner | met | +3.409 ns | +3.224 ns | +3.229 ns | +3.044 ns | +3.228 ns | +3.043 ns |
-| Hold, fast and slow corners | met, 50 ps uncertainty | +0.072, +0.299 ns | +0.072, +0.298 ns | +0.058, +0.302 ns | +0.058, +0.302 ns | +0.058, +0.302 ns | +0.058, +0.302 ns |
-| Scan shift, 25 MHz | met | +5.657 ns setup | the same | +5.658 ns setup, +0.058 ns hold | the same | +5.659 ns, +0.058 ns | the same |
-| Placed standard cells (`signoff`'s `placed_cells`, without fill and decap) | about 30,000 logic cells | 39,775 | 39,775 | 40,368 | 40,376 | 40,368 | 40,376 |
-| Decap | the specification's 1.034 nF | none | none | 31,711 cells, 1.061 nF, 0.383 mm2 | the same cells | the same cells | the same cells |
-| Spare cells | near 1% | none | none | 400 in 40 clusters, with 120 tie cells | the same | 16 used, 384 free | 16 used, 384 free |
-| Metal change: pins moved, nets changed and freed, layers changed | metal only, Metal1 to Metal5 | | | | | 3 pins; 41 nets changed, 5 freed (46 rerouted); Metal1 to Metal5 and Via1 to Via4 | the same |
-| Utilization, routed, cells and macros over the core | 53% at floorplan | 58.1% | 58.2% | 58.5% (73.7% with decap) | 58.5% | 58.5% | 58.5% |
-| Power on the workload | | 31.30 mW | 32.31 mW | 32.65 mW | 33.72 mW | 32.64 mW | 33.72 mW |
-| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.053% | 0.055% | 0.075% (0.91 mV) | 0.079% (0.94 mV) | 0.075% | 0.079% |
-| ECO cells touched | at most 4% of the base's functional standard cells | | 40 of 39,775 (0.10%) | | 43 of 39,848 (0.11%): 8 added, 22 resized, 13 moved | 0 | 0 |
-| `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.132, 0.949 ns | the same | 2.155, 0.940 ns | the same | the same | the same |
-| `clk_pix` skew, slow and fast | 0.6 ns | 0.438, 0.224 ns | 0.439, 0.225 ns | 0.498, 0.238 ns | 0.498, 0.239 ns | 0.498, 0.238 ns | 0.498, 0.239 ns |
-| DRC, LVS | no marker | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean | clean; extra rules clean |
-| Outline | 1.6 to 1 at 53%; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same | the same | the same | the same |
-| Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | the same RTL | 1000 per 1000 | the same RTL |
-| Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | | the same | | 12 runs on the patched RTL and both netlists; lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% | the same |
+The RTL of revision B was frozen at commit aa49185 (the gates); later commits change the flow, checks, documents and
+records, not `rtl/`.
 
-Release 1.2 figures come from `runs/fix1-1.rst` and `runs/fix1-2.rst` (`eco/fix1/metal.tcl`, `signoff` in full and
-the own checks in the working build folder at commit 981815b, on the release 1.1 layouts), which the release run
-`runs/release-3.rst` repeated exactly on a clean checkout of 981815b: SIGNOFF PASS and the release bars at all four
-levels, DEFs of the release 1.1 levels equal to release 1.1's and of the metal levels equal to the working runs.
-Up to commit af0a0f1, the commits after 981815b change only run records, documents and the README.
+### Power of revision B
 
-The earliest `clk_pix` sink of release 1.1 is a spare flop, so the skew figure counts the spares' short branches.
-IHP's extra DRC rules on release 1.1 are in `runs/drc-extra-2.rst`.
+The clock tree of revision A was almost all sg13g2_buf_16, leaves included, with 152 dummy loads, and only two gates
+stopped any of it (run power-1). Revision B names the buffer sizes (buf_4 at the leaves, buf_16 on the trunk, buf_8
+elsewhere), drops the dummy loads, makes slow branch buffers buf_16 and trims the padding of the tree builder
+(`flow/scripts/clock_balance.tcl`); the 22 gates (the specification, section Clocks, resets and test) stop the
+line store's capture and write words, the calibration words, the mismatch accumulators, the host access, staging,
+shadow and count registers and the `clk_reg` configuration. On the same workload window the clock network fell from
+16.30 to 6.84 mW and the flip-flops from 16.75 to 13.54 mW, the whole block from 47.51 to 34.60 mW (-27%).
 
-### Timing ECO rounds of release 1.1
+### Timing ECO rounds of revision B
 
-Each round starts from the previous one; counts are against the base of release 1.1. Setup is the slow corner at
-8.6957 ns from `signoff` at the ECO level after the round.
+ECO_ROUNDS
 
-| Round | Change | Setup WNS after | Failing endpoints | Added, resized, moved in the round | Touched in all |
-|---|---|---|---|---|---|
-| base | | -0.132 ns (timing-115-2) | 7 | | |
-| 1 | sizing on sign-off's parasitics | -0.019 ns | 1 | 0, 18, 11 | 29 (0.07%) |
-| 2 | sizing on round 1 extracted | -0.010 ns | 1 | 0, 3, 1 | 33 |
-| 3 | a buffer at each driver with an edge over 0.35 ns near failing paths, then sizing | +0.105 ns | 0 | 8, 1, 1 | 43 (0.11%) |
-
-The calibration table's host read is no longer the worst path of the 115 MHz revision after round 3. A trial that
-placed it by the macro pins cost 0.85 ns at 110 MHz and was not kept (`runs/route-6.rst`); what limits that path is
-in `runs/timing-115-2.rst`.
-
-### Metal change 1 of release 1.2
-
-Release 1.2 made the flag and the new ID as patches of the released RTL, model and bench, and mapped them onto 16
-spare cells of each routed revision of release 1.1: 7 NAND, 3 NOR, 3 inverters, 2 multiplexers (one links the flag
-into scan chain 5) and the spare flop of cluster spare_c03 on `clk_pix`. It moved three pins of existing flops,
-routed the 41 changed nets with every other net held and freed 5 neighbours, none a clock net. No cell was added,
-removed, resized or moved, and only Metal1 to Metal5 and Via1 to Via4 changed. The patches, the metal scripts and
-the levels `alrescha_fix1` (110 MHz) and `alrescha_eco115_fix1` (115 MHz) are in commit 981815b. On this line the
-change is ordinary source in `rtl/`, `model/` and `tb/`, and the 400 spare cells stay free.
-
+## Releases
 ## Releases
 
 Each release is named by its commit. To rebuild a release, check out its commit into a clean folder with `build/`
@@ -166,52 +148,55 @@ gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`)
 
 ## Closed and open
 
+Figures here are from runs power-1 to power-3 at commit 9d12c40 unless a line names another run.
+
 Closed:
 
-- Specification, interface, integration notes and review table (`doc/`), the reference model and the self-checking
-  testbench. The bench, coverage and mutants checks of `signoff` pass and run in CI.
-- Release 1.1: the base revision at 110 MHz and the 115 MHz revision, each with SIGNOFF PASS and every own check
-  (`runs/signoff-5.rst`, `runs/eco-2.rst`, `runs/release-2.rst`), with hand-off views of both.
-- Decap: 1.061 nF against the 1.034 nF that the specification derives (section Decoupling capacitance), spread by
-  current, held by the decap check with a bad input; DRC clean, rule M1.b included.
-- Spare cells: 400 in 40 clusters by the plan of the specification (section Spare cells), held by
-  `check-floorplan` with bad inputs, outside the scan chains by name, listed in the views; equivalence and structure
-  pass with them and without an entry.
-- The 115 MHz revision's setup margin: +0.105 ns at the slow corner after three ECO rounds that touch 0.11% of the
-  base's functional standard cells (`runs/eco-2.rst`).
-- The constraint check now also fails on a cell whose supply pin is on no supply net, which the grid check missed
-  (seen on spare cells that global connection skips once they are dont_touch).
-- IR drop from the die's assumed TopMetal2 straps (Alrescha-HDR Specification, section IR drop), and IHP's extra
-  DRC rules on both revisions of release 1.1, clean, outside the release bars (`runs/drc-extra-2.rst`).
-- Metal change 1 of release 1.2 (commit 981815b) on both revisions (`runs/fix1-1.rst`, `runs/fix1-2.rst`): SIGNOFF
-  PASS at `alrescha_fix1` and `alrescha_eco115_fix1` with every own check, 16 spares used, 3 pins moved, 46 nets
-  rerouted, every other net, cell, fill, decap and supply wire equal to release 1.1; bench tests of the flag and the
-  ID on the patched RTL, written from the specification, in CI. Review rows M1 to M5 and N1 to N16
-  (`doc/design_review.rst`). IHP's extra DRC rules are clean on both metal revisions (`runs/drc-extra-3.rst`).
-- The decap reach: 0.744 ohm from the channel's decap to the main band's flops, 0.28 ns against the 1.11 ns window
-  (`runs/decap-reach-1.rst`).
-- The calibration read placement script, never run by the released flow, is removed (commit 4e7a19b holds it), and
-  scripts open with a title only.
+- Revision B at 110 MHz (`alrescha`): SIGNOFF PASS with the power goal (34.60 mW against 40.0 mW on the video
+  window) and every own check: clock tree, floorplan and decap, heavy-edge decap, scan shift through all eight chains
+  and every gate, clock gates idle in blanking, macro reset, four-state reset (`runs/power-2.rst`).
+- Revision B at 115 MHz (`alrescha_eco115`): see the ECO rounds above and `runs/power-3.rst`.
+- Metal revision 1 folded into `rtl/`, `model/` and `tb/`; the bench equals the locked bench; ID 0x41480002.
+- Revision A measured on the video window at both levels before any change (`runs/power-1.rst`), with the tree by
+  part and level and every register's load fraction from the bench's own activity (`make register-activity`).
+- 20 new clock gates with enable = load condition OR synchronous reset (review row B3), each idle in blanking and
+  its enabled fraction printed by `make check-clock-gate`; review rows B1 to B3 in `doc/design_review.rst`.
+- The decap from the heaviest video edge with every gate open (review row B1): 1.066 nF needed, 1.082 nF inserted,
+  never below revision A's 1.061 nF (`scripts/heavy_edge.sh`, in `make signoff`).
+- An extra bench of four runs from the specification (idle outputs cycle by cycle, mid-frame and mid-line resets of
+  both domains, every pixel register's reset value after a mid-frame reset), in coverage and mutants.
+- `scripts/decap_reach.py` runs on the Python standard library; the figures of run decap-reach-1 are unchanged.
+- Releases 1.0 to 1.2 rebuild from their commits (see Releases).
 
 Open:
 
-- The calibration table's host read path stays where global placement puts it. Placing it by the macro pins cost
-  0.85 ns at 110 MHz (`runs/route-6.rst`); the path's limits are in `runs/timing-115-2.rst`. It passes at 115 MHz
-  after the ECO with the block's margin.
-- Release 1.2's metal change 1 routes every existing net that gains a load whole again (about 20 released nets;
-  `pix_arst_n` grew from 799 to 1025 um), since the router cannot add a branch to a kept wire; timing is met at every
-  corner. The neighbours freed are those the router names, not a proven minimum. The tie cell spare_c03_tiehi_0 is
-  left without a load. The decap reach leaves out the decap cells' series resistance and the grid's inductance.
-- `signoff`'s mutants 15 (a clock gate held open) and 104 (a valid flag reset to 1) still survive in its own
-  mutants check, whose bars are met with them. The own clock-gate check catches both on the RTL only.
+- `signoff`'s mutants 102 (`u_line_store.early_valid` reset value inverted) and 108 (`u_dcg_merge.stage_valid`
+  reset value stuck at 1) survive; the bars are met. Both show only after a pixel reset shorter than the specified
+  125 ns (a probe showed 102 at 20 ns and below), so no test within the specification catches them. The own
+  clock-gate check catches the first kind on the RTL.
+- 14 faults of the 66 that a probe put into the 22 gates (test enable inverted, enable stuck at 0 or 1) escape both
+  benches: always-open faults of seven gates whose extra loads nothing reads (pipe, window, line-store capture, lane
+  2, table command, calibration host word, copy crossing data). They change power only.
+- The clock tree's estimate at the tree stage does not match the routed tree branch by branch; the flow's balancing
+  judges on estimates, and the routed figures are those of `make check-clock`. A trim of the padding after routing
+  was tried and dropped (it left the macro branch 0.4 ns early, run power-2).
+- The electrical fix stage after the repair buffers nets that the repair's reroute led around the macros; the
+  repair's reroute is not yet told to avoid them.
+- By the heavy-edge method on its video window, revision A (releases 1.0 to 1.2) would need 1.349 nF of decap
+  against the 1.061 nF it carries; those releases are not changed.
+- The power figure leaves out glitch power (`signoff`'s activity has no cell delays). The clock network under the
+  gates is judged on the bench's one workload; another workload opens them in other proportions.
 - The IR drop rests on the assumed die straps (150 um per net). The die's own drop from its pads adds to it.
 - The kit's density rules fail on the block: it has no Activ or metal fill, and TopMetal2 is left to the die, so
-  fill is the die's (`runs/drc-extra-1.rst`, integration notes). Not rerun on release 1.1.
+  fill is the die's (`runs/drc-extra-1.rst`, integration notes). IHP's extra DRC rules were not run on revision B.
 - The decap's capacitance is an estimate from the transistor netlist at the typical corner, without layout
-  parasitics; the derivation leaves out the intrinsic decoupling of the logic and the macros.
+  parasitics; the decap reach (run decap-reach-1) was not repeated on revision B.
 - The macro's fast Liberty view is at -55 C, the kit's nearest to the cells' -40 C corner.
 - Scan capture is not tested in simulation. The scan shift check gives every flop output 1 ns of delay in Icarus,
   so it shows connectivity, not shift timing, which static timing covers.
 - The bench models one changed table word per frame and writes only words in the transition zone.
 - The clock check takes late-derated arrivals for both ends of the skew, which is conservative, and counts the
   spare flops among the sinks.
+- The locked bench's open-items list (`tb/pending`, one row `*`) is the project's one list, since `signoff` refuses
+  a second list (`signoff/pending`); so a power goal that was missed would be listed in the README and run record
+  only.
