@@ -31,23 +31,23 @@ views of the macro.
 
 | Target | Specification | Revision B base, 110 MHz | Revision B, 115 MHz | Revision A (release 1.2), base / 115 MHz |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS | ECO_SIGNOFF | PASS / PASS |
-| Power on the video window (`signoff`, typical corner) | at most 40.0 mW at 110 MHz, 41.63 mW at 115 MHz | 34.60 mW | ECO_POWER | 47.51 / 49.56 mW |
-| of it: clock network, flip-flops, logic, macros | | 6.84, 13.54, 8.36, 5.86 mW | ECO_PARTS | 16.30, 16.75, 8.60, 5.85 mW (base) |
-| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.236 ns | ECO_SETUP | +0.279 / +0.115 ns |
-| Setup, fast corner | met | +3.534 ns | ECO_SETUPF | +3.228 / +3.043 ns |
-| Hold, fast and slow corners (functional) | met, 50 ps uncertainty | +0.085, +0.239 ns | ECO_HOLD | +0.058, +0.302 ns |
-| Scan shift, 25 MHz, setup and hold | met | +6.094, +0.035 ns | ECO_SHIFT | +5.659, +0.058 ns |
-| Placed standard cells (`placed_cells`, without fill and decap) | about 30,000 logic cells | 38,983 | ECO_CELLS | 40,368 / 40,376 |
-| Clock gates | | 22 | 22 | 2 |
+| Sign-off | SIGNOFF PASS and the own checks | PASS | PASS | PASS / PASS |
+| Power on the video window (`signoff`, typical corner) | at most 40.0 mW at 110 MHz, 41.63 mW at 115 MHz | 34.60 mW | 36.10 mW | 47.51 / 49.56 mW |
+| of it: clock network, flip-flops, logic, macros | | 6.84, 13.54, 8.36, 5.86 mW | 7.14, 14.13, 8.73, 6.10 mW | 16.30, 16.75, 8.60, 5.85 mW (base) |
+| Setup, slow corner (1.08 V, 125 C, 5% OCV, 3% uncertainty) | met at 110 MHz, and at 115 MHz after the ECO | +0.236 ns | +0.118 ns | +0.279 / +0.115 ns |
+| Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.228 / +3.043 ns |
+| Hold, fast and slow corners (functional) | met, 50 ps uncertainty | +0.085, +0.239 ns | +0.085, +0.239 ns | +0.058, +0.302 ns |
+| Scan shift, 25 MHz, setup and hold | met | +6.094, +0.035 ns | +6.094, +0.034 ns | +5.659, +0.058 ns |
+| Placed standard cells (`placed_cells`, without fill and decap) | about 30,000 logic cells | 38,983 | 38,989 | 40,368 / 40,376 |
+| Clock gates | | 22 | 22 | 2 / 2 |
 | Decap | the heaviest video edge with every gate open, at least 1.061 nF | 1.082 nF (32,199 cells), 1.066 nF needed | the same cells | 1.061 nF |
 | Spare cells | near 1% | 400 in 40 clusters, with 120 tie cells | the same | 16 used in metal revision 1 |
-| Utilization, routed, cells and macros over the core | 53% at floorplan (revision A's outline kept) | 52.4% at floorplan, 57.5% routed | ECO_UTIL | 52.9%, 58.5% |
-| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.063% (0.76 mV) | ECO_IR | 0.075% / 0.079% |
-| ECO cells touched | at most 4% of the base's functional standard cells | | ECO_TOUCHED | 43 (0.11%) |
+| Utilization, routed, cells and macros over the core | 53% at floorplan (revision A's outline kept) | 52.4% at floorplan, 57.5% routed | 57.5% routed | 52.9%, 58.5% |
+| Static IR drop, 459 feed points of the assumed die straps | 3% per rail | 0.063% (0.76 mV) | 0.066% (0.79 mV) | 0.075% / 0.079% |
+| ECO cells touched | at most 4% of the base's functional standard cells | | 67 of the base's (0.17%): 4 added, 36 resized, 27 moved | 43 (0.11%) |
 | `clk_pix` insertion, slow and fast (`make check-clock`) | 2.7 ns | 2.492, 1.065 ns | the same tree | 2.155, 0.940 ns |
-| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | ECO_SKEW | 0.498, 0.238 ns |
-| DRC, LVS | no marker | clean | ECO_DRC | clean; extra rules clean |
+| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | 0.501, 0.233 ns | 0.498, 0.238 ns |
+| DRC, LVS | no marker | clean | clean | clean; extra rules clean |
 | Outline | 1.6 to 1; die 2,580,000 to 2,640,000 um2 | 2044.32 x 1277.64 um (1.600) | the same | the same |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same |
 | Verification | bench, 90% coverage, mutants | 12 runs pass on RTL and both netlists; lines 99.2%, branches 98.0%; mutants 100% and 90% by the bench alone; extra bench of 4 runs | the same RTL | lines 99.2%, branches 98.1%; mutants 96.7% and 95.0% |
@@ -67,7 +67,17 @@ shadow and count registers and the `clk_reg` configuration. On the same workload
 
 ### Timing ECO rounds of revision B
 
-ECO_ROUNDS
+Each round starts from the previous one; counts are against revision B's base. "Start" is the round's own timing
+(round 1 on `signoff`'s parasitics of the base, rounds 2 and 3 on their own extraction); only the last round is
+signed off by `signoff` (`runs/power-3.rst`).
+
+| Round | Change | Setup WNS at start | After the round (estimate) | Added, resized, moved in the round |
+|---|---|---|---|---|
+| 1 | sizing on sign-off's parasitics | -0.147 ns | +0.069 ns | 0, 33, 24 |
+| 2 | sizing on round 1 extracted | +0.045 ns | +0.063 ns | 0, 4, 4 |
+| 3 | a buffer at each driver with an edge over 0.35 ns near failing paths, then sizing | +0.059 ns | +0.118 ns (`signoff` +0.118 ns) | 4, 0, 0 |
+
+The mismatch loop's accumulators stay gated: at 115 MHz the loop keeps +0.620 ns.
 
 ## Releases
 ## Releases
