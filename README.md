@@ -126,14 +126,14 @@ its fixed 8 threads, and a change to the base layout restarts every later stage.
 make ci
 ```
 
-`make ci` (also run by `.ci/run`) runs `signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants`,
-the clock-gate check, the full-size frame without an end of frame, the table-write check's bad-input test, synthesis
+`make ci` (also run by `.ci/run`) runs `signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants`
+(the locked bench and the extra bench), the clock-gate check on every gate, the register activity measurement, the
+full-size frame without an end of frame, the bad-input tests of the table write and of the extra bench, synthesis
 and the flow through placement, the constraint check of the placed design, `signoff run --early` on the placed
 database at both levels, the floorplan and scan checks (spare cells included), the macro fan-in reset check and the
-four-state reset check, each project check together with a test that shows it failing on a bad input. The decap check
-needs a routed database and runs in `make signoff`, not in CI. It ends with a line `N passed, M failed`. At commit
-981815b, whose CI also ran the metal revision's steps, a clean clone with an empty HOME gave 23 passed, 0 failed in
-12 min 40 s, run beside the release build.
+four-state reset check, each project check together with a test that shows it failing on a bad input. The decap and
+heavy-edge checks need a routed database and run in `make signoff`, not in CI. It ends with a line
+`N passed, M failed`; the figure for this commit is in `runs/release-4.rst`.
 
 ## Make targets
 
@@ -148,12 +148,15 @@ needs a routed database and runs in `make signoff`, not in CI. It ends with a li
 | `check-floorplan`, `check-constraints`, `check-clock`, `check-scan`, `check-clock-gate`, `check-frozen-cells` | the project's own checks of the targets that `signoff` does not measure; `check-floorplan` holds the spare cells to their plan, and with `ROUTED_DB` set the decap too |
 | `decap-capacitance` | the capacitance of the kit's decap cells by AC analysis in ngspice |
 | `bench-extra` | the sign-off bench's full-size frame without an end of frame |
+| `register-activity` | each register's load fraction and each clock gate's enabled fraction on the workload's video window |
 | `signoff` | both revisions from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks at every level |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 `signoff/alrescha_extra_drc.toml` and `signoff/alrescha_eco115_extra_drc.toml` run IHP's extra DRC rules on each
 revision (about an hour), and
-`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block. `scripts/decap_reach.tcl`
+`signoff/alrescha_density.toml` the density rules, which fail on the unfilled block. `scripts/clock_tree_power.sh`
+gives the clock tree and the registers by power from a routed database and its power run, and
+`scripts/heavy_edge.sh` the decap that the heaviest video edge needs. `scripts/decap_reach.tcl`
 gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`), with a solver in plain Python 3.
 
 ## Closed and open
