@@ -282,6 +282,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 549,021 um2; 36.10 mW; 67 cells touched (0.17%)
+   * - release-4, revision B
+     - 5283fc7
+     - sign-off and release bars, 110 and 115 MHz
+     - +0.236, +0.118 ns
+     - 0
+     - +0.034 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - DEFs equal to runs power-2 and power-3
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

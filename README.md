@@ -24,7 +24,9 @@ design review table (`doc/design_review.rst`).
 
 Revision B's figures come from `runs/power-2.rst` (the base, `make signoff-base RECORD=--record` at commit 9d12c40 in
 the working build folder) and `runs/power-3.rst` (the ECO rounds to 115 MHz at the same commit), which the release
-run `runs/release-4.rst` repeated on a clean checkout. Revision A's column is release 1.2 (commit 981815b, runs
+run `runs/release-4.rst` repeated exactly on a clean checkout of release 2.0, commit 5283fc7 (SIGNOFF PASS and the
+release bars at both levels, equal DEFs). Commits after 5283fc7 change only run records, documents and the README.
+Revision A's column is release 1.2 (commit 981815b, runs
 signoff-5, eco-2, fix1-1, fix1-2 and power-1), for comparison; earlier releases' figures are in their release
 records. `alrescha` is one flat level, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty
 views of the macro.
@@ -83,8 +85,8 @@ The mismatch loop's accumulators stay gated: at 115 MHz the loop keeps +0.620 ns
 ## Releases
 
 Each release is named by its commit. To rebuild a release, check out its commit into a clean folder with `build/`
-empty or missing, and run `make signoff`, then the release bars at each of its levels. For releases 1.0 (085951a)
-and 1.1 (4e7a19b):
+empty or missing, and run `make signoff`, then the release bars at each of its levels. For releases 1.0 (085951a),
+1.1 (4e7a19b) and 2.0:
 
 ```
 make signoff
@@ -105,8 +107,8 @@ signoff run signoff/alrescha_eco115_fix1.toml --release --out build/signoff/rele
 | 1.0 | 085951a | base at 110 MHz, ECO round 1 to 115 MHz | `runs/release-1.rst` |
 | 1.1 | 4e7a19b | decap, spare cells, three ECO rounds to 115 MHz | `runs/release-2.rst` |
 | 1.2 | 981815b | metal revision 1 of both (SPD clip flag, ID 0x41480101), release 1.1 layouts unchanged | `runs/release-3.rst` |
+| 2.0 | 5283fc7 | revision B: 22 clock gates and a tree built for power, metal revision 1 in the RTL (ID 0x41480002), both speed grades | `runs/release-4.rst` |
 
-Release 2.0 (revision B) is in work on this line and has no commit of record yet.
 
 `make signoff` leaves the views of both revisions in `build/views/base` and `build/views/eco115`, the spare list
 among them. The routed base database that `make` builds is the start of the ECO rounds; the flow repeats exactly at
@@ -161,14 +163,18 @@ gives the grid resistance from the decap to the flops (`runs/decap-reach-1.rst`)
 
 ## Closed and open
 
-Figures here are from runs power-1 to power-3 at commit 9d12c40 unless a line names another run.
+Figures here are from runs power-1 to power-3 at commit 9d12c40, repeated by release 2.0 (commit 5283fc7, run
+release-4), unless a line names another run.
 
 Closed:
 
 - Revision B at 110 MHz (`alrescha`): SIGNOFF PASS with the power goal (34.60 mW against 40.0 mW on the video
   window) and every own check: clock tree, floorplan and decap, heavy-edge decap, scan shift through all eight chains
   and every gate, clock gates idle in blanking, macro reset, four-state reset (`runs/power-2.rst`).
-- Revision B at 115 MHz (`alrescha_eco115`): see the ECO rounds above and `runs/power-3.rst`.
+- Revision B at 115 MHz (`alrescha_eco115`): SIGNOFF PASS with its power goal (36.10 mW against 41.63 mW) and every
+  own check, three ECO rounds touching 67 cells (0.17%) (`runs/power-3.rst`).
+- Release 2.0 (commit 5283fc7): one `make signoff` on a clean checkout, SIGNOFF PASS and the release bars at both
+  levels, DEFs equal to the working runs (`runs/release-4.rst`).
 - Metal revision 1 folded into `rtl/`, `model/` and `tb/`; the bench equals the locked bench; ID 0x41480002.
 - Revision A measured on the video window at both levels before any change (`runs/power-1.rst`), with the tree by
   part and level and every register's load fraction from the bench's own activity (`make register-activity`).
@@ -210,6 +216,7 @@ Open:
 - The bench models one changed table word per frame and writes only words in the transition zone.
 - The clock check takes late-derated arrivals for both ends of the skew, which is conservative, and counts the
   spare flops among the sinks.
+- Only the last ECO round is signed off by `signoff`; rounds 1 and 2 are judged by the next round's extraction.
 - The locked bench's open-items list (`tb/pending`, one row `*`) is the project's one list, since `signoff` refuses
   a second list (`signoff/pending`); so a power goal that was missed would be listed in the README and run record
   only.
