@@ -136,7 +136,7 @@ per net.
 The IR-drop figure of the block assumes that the die runs TopMetal2 straps east-west over the block, VDD and VSS
 alternating, each net every 150 um, with the first VDD strap 37.5 um and the first VSS strap 112.5 um above the
 block's south edge, and that it joins them to the TopMetal1 straps at every crossing. That gives 243 VDD and 216 VSS
-feed points. At the workload's power (32.65 mW at 110 MHz, run signoff-5) the worst static drop is then 0.075% (0.91 mV), against
+feed points. On the video window (34.60 mW at 110 MHz, run power-2) the worst static drop is then 0.063% (0.76 mV), against
 the specification's 3%. Your die's own drop from its pads to the TopMetal2 straps adds to this. If your straps
 differ, set ``FEED_PITCH_UM`` and ``FEED_OFFSET_UM`` (VSS stays half a pitch above VDD), rerun
 ``make feed-points`` and run the sign-off's IR-drop analysis again.
