@@ -1,4 +1,4 @@
-# Frozen macros and sequential cells
+# Frozen macros, sequential cells and spares
 
 set mismatch_limit 20
 set failed 0
@@ -45,30 +45,72 @@ proc master_class {master} {
     return $class
 }
 
-# Macros and sequential cells of a database, by instance name
+# Tie of a spare input
+# The tie is the driver of the input's net, so that a spare keeps its tie even if a tool renames the net.
+proc input_tie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return "no net"
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getName]/[[$other getMTerm] getName]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            lappend drivers "port [$bterm getName]"
+        }
+    }
+    if {[llength $drivers] == 0} {
+        return "no driver"
+    }
+    return [join [lsort $drivers] " and "]
+}
+
+# Macros, sequential cells and spares of a database, by instance name
 proc frozen_cells {label path} {
     set database [odb::dbDatabase_create]
     odb::read_db $database $path
     set block [[$database getChip] getBlock]
     set cells [dict create]
+    set spares [dict create]
     set counts [dict create macro 0 flip-flop 0 latch-or-clock-gate 0]
     set total 0
     foreach inst [$block getInsts] {
         incr total
+        set name [$inst getName]
         set master [$inst getMaster]
         set class [master_class $master]
+        set place [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[string match spare_* $name]} {
+            set ties [dict create]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    dict set ties [[$iterm getMTerm] getName] [input_tie $iterm]
+                }
+            }
+            dict set spares $name [list $class {*}$place $ties]
+        }
         if {$class eq "none"} {
             continue
         }
         dict incr counts $class
-        dict set cells [$inst getName] [list $class [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set cells $name [list $class {*}$place]
     }
     set dbu [$block getDbUnitsPerMicron]
     puts [format "check_frozen_cells: %s %s: %d instances, %d macros, %d flip-flops, %d latches or clock gates" \
               $label [file tail $path] $total [dict get $counts macro] [dict get $counts flip-flop] \
               [dict get $counts latch-or-clock-gate]]
+    puts "check_frozen_cells: $label [file tail $path]: [dict size $spares] spare cells"
     odb::dbDatabase_destroy $database
-    return [list $cells $counts $dbu]
+    return [list $cells $counts $dbu $spares]
+}
+
+# Location in micrometres
+proc location_text {x y dbu} {
+    return [format "(%.3f, %.3f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 if {[catch {
@@ -86,9 +128,9 @@ if {[catch {
 
     # Collect both databases
     puts "check_frozen_cells: reading $::env(START_DB)"
-    lassign [frozen_cells start $::env(START_DB)] start_cells start_counts dbu
+    lassign [frozen_cells start $::env(START_DB)] start_cells start_counts dbu start_spares
     puts "check_frozen_cells: reading $::env(REVISION_DB)"
-    lassign [frozen_cells revision $::env(REVISION_DB)] revision_cells revision_counts revision_dbu
+    lassign [frozen_cells revision $::env(REVISION_DB)] revision_cells revision_counts revision_dbu revision_spares
     if {$dbu != $revision_dbu} {
         error "database units differ: $dbu and $revision_dbu per um"
     }
@@ -99,6 +141,35 @@ if {[catch {
     }
     if {[dict get $start_counts flip-flop] == 0} {
         error "the start database holds no flip-flop"
+    }
+    if {[dict size $start_spares] == 0} {
+        error "the start database holds no spare cell"
+    }
+
+    # Read the spares that the revision uses
+    # A set but empty or unreadable FROZEN_SPARES_USED stops the check rather than holding every spare, since a
+    # mistyped path would otherwise hide the revision's list.
+    set used [dict create]
+    if {[info exists ::env(FROZEN_SPARES_USED)]} {
+        set used_path $::env(FROZEN_SPARES_USED)
+        if {[catch {
+            set channel [open $used_path r]
+            set lines [split [read $channel] \n]
+            close $channel
+        }]} {
+            error "FROZEN_SPARES_USED: can't read '$used_path'"
+        }
+        foreach line $lines {
+            set name [string trim $line]
+            if {$name eq "" || [string index $name 0] eq "#"} {
+                continue
+            }
+            if {![dict exists $start_spares $name]} {
+                error "FROZEN_SPARES_USED names $name, which is not a spare cell of the start"
+            }
+            dict set used $name 1
+        }
+        puts "check_frozen_cells: $used_path lists [dict size $used] spare cells as used"
     }
 
     # Compare every start cell with the revision
@@ -115,9 +186,7 @@ if {[catch {
             lappend faults "master $master -> $new_master"
         }
         if {$new_x != $x || $new_y != $y} {
-            lappend faults [format "location (%.3f, %.3f) -> (%.3f, %.3f) um" \
-                                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-                                [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+            lappend faults "location [location_text $x $y $dbu] -> [location_text $new_x $new_y $dbu] um"
         }
         if {$new_orient ne $orient} {
             lappend faults "orientation $orient -> $new_orient"
@@ -137,9 +206,67 @@ if {[catch {
         }
     }
 
+    set cell_mismatches [llength $mismatches]
+
+    # Compare every spare of the start with the revision, except the used ones
+    # Master and place of a spare flop are left to the flop rule above, so that a moved spare flop is reported once.
+    set spares_compared 0
+    set spares_unchanged 0
+    dict for {name start} $start_spares {
+        if {[dict exists $used $name]} {
+            continue
+        }
+        incr spares_compared
+        lassign $start class master x y orient ties
+        if {![dict exists $revision_spares $name]} {
+            mismatch "removed spare $name ($master)"
+            continue
+        }
+        lassign [dict get $revision_spares $name] new_class new_master new_x new_y new_orient new_ties
+        set faults {}
+        if {$class eq "none"} {
+            if {$new_master ne $master} {
+                lappend faults "master $master -> $new_master"
+            }
+            if {$new_x != $x || $new_y != $y} {
+                lappend faults "location [location_text $x $y $dbu] -> [location_text $new_x $new_y $dbu] um"
+            }
+            if {$new_orient ne $orient} {
+                lappend faults "orientation $orient -> $new_orient"
+            }
+        }
+        dict for {pin tie} $ties {
+            if {![dict exists $new_ties $pin]} {
+                lappend faults "input $pin missing"
+            } elseif {[dict get $new_ties $pin] ne $tie} {
+                lappend faults "input $pin tie $tie -> [dict get $new_ties $pin]"
+            }
+        }
+        foreach pin [dict keys $new_ties] {
+            if {![dict exists $ties $pin]} {
+                lappend faults "input $pin added"
+            }
+        }
+        if {[llength $faults] > 0} {
+            mismatch "changed spare $name: [join $faults {, }]"
+        } else {
+            incr spares_unchanged
+        }
+    }
+
+    # Look for spares that the start lacks
+    dict for {name revision} $revision_spares {
+        if {![dict exists $start_spares $name]} {
+            incr spares_compared
+            mismatch "added spare $name ([lindex $revision 1])"
+        }
+    }
+
     # Report
     puts "check_frozen_cells: $unchanged of [dict size $start_cells] start cells unchanged,\
-          [llength $mismatches] mismatches"
+          $cell_mismatches mismatches"
+    puts "check_frozen_cells: $spares_compared spare cells compared and [dict size $used] listed as used,\
+          $spares_unchanged unchanged, [expr {[llength $mismatches] - $cell_mismatches}] mismatches"
     foreach text [lrange $mismatches 0 [expr {$mismatch_limit - 1}]] {
         puts "MISMATCH $text"
     }
