@@ -5,7 +5,6 @@ import heapq
 import math
 import sys
 
-WINDOW_NS = 1.11
 BIN_UM = 10.0
 SLACK_UM = 1e-3
 
@@ -252,7 +251,7 @@ def analyse(net, wires, vias, points):
     return result
 
 
-def main(path):
+def main(path, window_ns):
     wires = {"VDD": [], "VSS": []}
     vias = {"VDD": [], "VSS": []}
     points = {"VDD": [], "VSS": []}
@@ -300,16 +299,22 @@ def main(path):
     print(f"decap_reach: loop spread resistance x channel decap = {loop:.4f} ohm x {channel_pf:.1f} pF "
           f"= {tau_channel:.3f} ns")
     print(f"decap_reach: charge sharing with the main band's decap, {loop:.4f} ohm x {series_pf:.1f} pF "
-          f"= {tau_share:.3f} ns; {100.0 * (1.0 - math.exp(-WINDOW_NS / tau_share)):.1f}% settled "
-          f"in the {WINDOW_NS} ns window")
-    holds = 3.0 * tau_channel <= WINDOW_NS
-    print(f"decap_reach: three time constants {3.0 * tau_channel:.3f} ns against {WINDOW_NS} ns: "
+          f"= {tau_share:.3f} ns; {100.0 * (1.0 - math.exp(-window_ns / tau_share)):.1f}% settled "
+          f"in the {window_ns} ns window")
+    holds = 3.0 * tau_channel <= window_ns
+    print(f"decap_reach: three time constants {3.0 * tau_channel:.3f} ns against {window_ns} ns: "
           f"{'PASS' if holds else 'FAIL'}")
     sys.exit(0 if holds else 1)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: decap_reach.py GRID_FILE")
+    if len(sys.argv) != 3:
+        print("usage: decap_reach.py GRID_FILE WINDOW_NS")
         sys.exit(2)
-    main(sys.argv[1])
+    try:
+        window = float(sys.argv[2])
+    except ValueError:
+        window = 0.0
+    if not 0.0 < window < 100.0:
+        fail(f"window {sys.argv[2]} is not a time in ns")
+    main(sys.argv[1], window)

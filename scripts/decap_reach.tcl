@@ -1,7 +1,7 @@
 # Decap reach across the supply grid
 
 source [file dirname [info script]]/../flow/scripts/settings.tcl
-foreach var {REACH_DB REACH_OUT} {
+foreach var {REACH_DB REACH_OUT REACH_WINDOW_NS} {
     if {![info exists ::env($var)]} {
         puts "decap_reach: FAIL, $var is not set"
         exit 1
@@ -163,6 +163,9 @@ if {![dict exists $counts "decap channel"] || ![dict exists $counts "flop main_b
     exit 1
 }
 
-# Solve the grid
-set status [catch {exec python3 [file dirname [info script]]/decap_reach.py $grid_file >@ stdout 2>@ stderr}]
+# Solve the grid against the window after the clock edge
+# The window is the mean clk_pix arrival at the registers at the typical corner, and it differs between revisions
+# (1.11 ns in revision A, 1.33 ns in revision B), so the caller gives it and no default is kept.
+set status [catch {exec python3 [file dirname [info script]]/decap_reach.py $grid_file $::env(REACH_WINDOW_NS) \
+    >@ stdout 2>@ stderr}]
 exit $status
