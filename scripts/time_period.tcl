@@ -131,6 +131,26 @@ foreach check {setup hold} {
         }
     }
 }
+
+# The mismatch loop's own slack, whatever its margin: worst setup path from a mismatch register to a mismatch register
+if {$mode eq "func"} {
+    set loop_cells [get_cells u_mismatch*]
+    if {[llength $loop_cells] == 0} {
+        close $out
+        puts "time_period: FAIL, no cell of u_mismatch found"
+        exit 1
+    }
+    set loop_paths [find_timing_paths -path_delay max -from $loop_cells -to $loop_cells -group_path_count 1]
+    if {[llength $loop_paths] == 0} {
+        close $out
+        puts "time_period: FAIL, no path from u_mismatch to u_mismatch"
+        exit 1
+    }
+    set loop_path [lindex $loop_paths 0]
+    puts $out ""
+    puts $out [format "mismatch loop: setup slack %.3f ns, %s -> %s" [get_property $loop_path slack] \
+                   [get_full_name [get_property $loop_path startpoint]] [get_full_name [get_property $loop_path endpoint]]]
+}
 close $out
 
 # Worst paths in full
