@@ -133,9 +133,11 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/activity.mk
+include flow/eco120.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
-# ECO rounds to 115 MHz on the base's routed database, signoff and the own checks at that level.
+# ECO rounds to 115 MHz on the base's routed database and on from there to 120 MHz, signoff and the own checks at
+# each level.
 # signoff's figures are recorded only by hand, with RECORD=--record.
 .PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
@@ -145,6 +147,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco120 || status=1; \
 	exit $$status
 
 signoff-base: gds views
