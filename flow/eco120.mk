@@ -20,7 +20,7 @@ time-120:
 
 # Round 4 from the 115 MHz grade's last round, on its own extracted wires
 .PHONY: eco120 eco120-views eco120-changes
-ECO120_LAST := round9
+ECO120_LAST := round12
 eco120: $(ECO120_DIR)/$(ECO120_LAST)/6_final.gds
 
 define eco120_round
@@ -82,7 +82,7 @@ $(eval $(call eco120_round,round7,$(ECO120_DIR)/round6.stamp,$(ECO120_DIR)/round
 $(eval $(call eco120_round,round8,$(ECO120_DIR)/round7.stamp,$(ECO120_DIR)/round7/6_final.gds))
 
 # Each 120 MHz round's layout timed on the extraction that the next round read, the last on sign-off's
-ECO120_ROUNDS := round4 round5 round6 round7 round8 round9
+ECO120_ROUNDS := round4 round5 round6 round7 round8 round9 round10 round11 round12
 .PHONY: eco120-table
 eco120-table:
 	mkdir -p build/time120/rounds
@@ -99,3 +99,6 @@ eco120-table:
 	    done; \
 	done
 $(eval $(call eco120_round,round9,$(ECO120_DIR)/round8.stamp,$(ECO120_DIR)/round8/6_final.gds))
+$(eval $(call eco120_round,round10,$(ECO120_DIR)/round9.stamp,$(ECO120_DIR)/round9/6_final.gds))
+$(eval $(call eco120_round,round11,$(ECO120_DIR)/round10.stamp,$(ECO120_DIR)/round10/6_final.gds))
+$(eval $(call eco120_round,round12,$(ECO120_DIR)/round11.stamp,$(ECO120_DIR)/round11/6_final.gds))
