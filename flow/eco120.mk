@@ -20,7 +20,7 @@ time-120:
 
 # Round 4 from the 115 MHz grade's last round, on its own extracted wires
 .PHONY: eco120 eco120-views eco120-changes
-ECO120_LAST := round12
+ECO120_LAST := round13
 eco120: $(ECO120_DIR)/$(ECO120_LAST)/6_final.gds
 
 define eco120_round
@@ -81,8 +81,9 @@ signoff-eco120: eco120 eco120-views
 $(eval $(call eco120_round,round7,$(ECO120_DIR)/round6.stamp,$(ECO120_DIR)/round6/6_final.gds))
 $(eval $(call eco120_round,round8,$(ECO120_DIR)/round7.stamp,$(ECO120_DIR)/round7/6_final.gds))
 
-# Each 120 MHz round's layout timed on the extraction that the next round read, the last on sign-off's
-ECO120_ROUNDS := round4 round5 round6 round7 round8 round9 round10 round11 round12
+# Each 120 MHz round's layout timed on the extraction that the next round read, the last on sign-off's, and its
+# cells changed against the base
+ECO120_ROUNDS := round4 round5 round6 round7 round8 round9 round10 round11 round12 round13
 .PHONY: eco120-table
 eco120-table:
 	mkdir -p build/time120/rounds
@@ -97,8 +98,12 @@ eco120-table:
 	            $(OPENROAD) scripts/time_period.tcl > build/time120/rounds/$${round}_$$corner.log 2>&1 || exit 1; \
 	        grep -E "^(setup|hold):" build/time120/rounds/$${round}_$$corner.rpt | sed "s/^/$$round $$corner /"; \
 	    done; \
+	    START_DB=$(FLOW_DIR)/6_final.odb REVISION_DB=$(ECO120_DIR)/$$round/6_final.odb \
+	        $(OPENROAD) scripts/eco_changes.tcl > build/time120/rounds/$${round}_changes.txt 2>&1 || exit 1; \
+	    grep "touched of" build/time120/rounds/$${round}_changes.txt | sed "s/^/$$round /"; \
 	done
 $(eval $(call eco120_round,round9,$(ECO120_DIR)/round8.stamp,$(ECO120_DIR)/round8/6_final.gds))
 $(eval $(call eco120_round,round10,$(ECO120_DIR)/round9.stamp,$(ECO120_DIR)/round9/6_final.gds))
 $(eval $(call eco120_round,round11,$(ECO120_DIR)/round10.stamp,$(ECO120_DIR)/round10/6_final.gds))
 $(eval $(call eco120_round,round12,$(ECO120_DIR)/round11.stamp,$(ECO120_DIR)/round11/6_final.gds))
+$(eval $(call eco120_round,round13,$(ECO120_DIR)/round12.stamp,$(ECO120_DIR)/round12/6_final.gds))
