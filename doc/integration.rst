@@ -11,10 +11,11 @@ function are in the Alrescha-HDR Interface, and the internal structure in the Al
 Revisions
 ---------
 
-Revision B of the block is delivered at two speeds, as a base and an ECO revision built from the same RTL with the
-same pins, outline, macros, flops and clock tree. The base revision runs at 110 MHz. The ECO revision runs at 115 MHz
-and differs from the base revision only in the standard cells that a timing ECO resizes, moves or adds on the base's
-routed database. Both read 0x41480002 from ID. Use the views of the revision that your die takes, and never mix the
+Revision B of the block is delivered at three speeds, as a base and two ECO revisions built from the same RTL with
+the same pins, outline, macros, flops and clock tree. The base revision runs at 110 MHz. The ECO revisions run at
+115 and 120 MHz and differ from the base revision only in the standard cells that timing ECO rounds resize, move, add
+or remove on the base's routed database: the 115 MHz revision by rounds 1 to 3, the 120 MHz revision by rounds 4 to
+12 on top of those. All three read 0x41480002 from ID. Use the views of the revision that your die takes, and never mix the
 files of two revisions.
 
 .. list-table::
@@ -32,17 +33,22 @@ files of two revisions.
      - 0x41480002
      - ``make views``
      - build/views/base
-   * - ECO
+   * - ECO 115
      - 115 MHz (8.6957 ns)
      - 40 fps
      - 0x41480002
      - ``make eco-views``
      - build/views/eco115
+   * - ECO 120
+     - 120 MHz (8.3333 ns)
+     - 41.5 fps
+     - 0x41480002
+     - ``make eco120-views``
+     - build/views/eco120
 
-The ECO revision is built on the base revision's routed database and reads the base revision's sign-off
-parasitics, so it can only be built after that sign-off. ``make signoff`` builds both revisions and their views in
-that order. Revision B's sign-off figures are in the README, section Targets and results. Figures in these notes
-that name a run (signoff-5, eco-2) are those of release 1.1 and stand until revision B's run records replace them.
+The 115 MHz revision is built on the base revision's routed database and reads the base revision's sign-off
+parasitics, so it can only be built after that sign-off. The 120 MHz revision starts from the 115 MHz revision's last
+round and extracts each layout itself. ``make signoff`` builds the three revisions and their views in that order. Revision B's sign-off figures are in the README, section Targets and results.
 
 Earlier releases are rebuilt from their commits with ``make signoff``, and each commit holds the integration notes
 of its release.
@@ -295,8 +301,8 @@ Each views folder holds the following files.
        orientation, cluster, region and use
 
 The timing models and the functional SDC are written without the ports' driving cell, because a model counts that
-cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. The ECO
-revision's functional SDC is at 115 MHz, and both revisions share the same scan shift constraints.
+cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. Each ECO
+revision's functional SDC is at its own period, and the three revisions share the same scan shift constraints.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +326,185 @@ revision's functional SDC is at 115 MHz, and both revisions share the same scan 
 
 The SRAM macro's fast Liberty view is at -55 C, the nearest that the kit offers to the cells' -40 C. SRAM timing in
 every view rests on the kit's Liberty views of the macro.
+
+Power of revision B
+-------------------
+
+Revision A's clock tree was almost all sg13g2_buf_16, leaves included, with 152 dummy loads, and only two clock
+gates stopped any part of it (run power-1). Revision B names the buffer sizes (buf_4 at the leaves, buf_16 on the
+trunk, buf_8 elsewhere), drops the dummy loads, makes slow branch buffers buf_16 and trims the padding of the tree
+builder (``flow/scripts/clock_balance.tcl``). It adds 20 clock gates to revision A's two. The 22 gates stop the line
+store's capture and write words, the calibration words, the mismatch accumulators, the host access, staging, shadow
+and count registers and the `clk_reg` configuration (the Alrescha-HDR Specification, section Clocks, resets and
+test). Each gate's enable is its group's load condition OR the group's synchronous reset, because a gate enabled by
+the load condition alone would block that reset (the Alrescha-HDR Design Review, row B3). Every gate is idle in
+blanking, and ``make check-clock-gate`` prints each gate's enabled fraction on the workload.
+
+Power is `signoff`'s, on the bench's video window at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Revision A, 110 MHz (run power-1)
+     - Revision B, 110 MHz (run power-2)
+     - Revision B, 115 MHz (run power-3)
+   * - all
+     - 47.51
+     - 34.60
+     - 36.10
+   * - clock network
+     - 16.30
+     - 6.84
+     - 7.14
+   * - flip-flops
+     - 16.75
+     - 13.54
+     - 14.13
+   * - combinational
+     - 8.60
+     - 8.36
+     - 8.73
+   * - macros
+     - 5.85
+     - 5.86
+     - 6.10
+
+At 110 MHz the block draws 27% less than revision A. Revision A drew 49.56 mW at 115 MHz (run power-1), and the
+115 MHz goal of 41.63 mW is 0.84 of that. The mismatch loop's accumulators stay gated, because at 115 MHz the loop
+keeps +0.620 ns of setup slack with the gates in place (run power-3).
+
+Timing ECO rounds
+-----------------
+
+The 115 MHz revision is built by three rounds (``eco/round1.tcl`` to ``eco/round3.tcl``) on the base's routed
+database. Each round starts from the previous one, and the cell counts are against the base. The start figure is
+the round's own timing, for round 1 on `signoff`'s parasitics of the base and for rounds 2 and 3 on their own
+extraction of the previous round. Only the last round is signed off by `signoff` (run power-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Setup WNS at start
+     - After the round (estimate)
+     - Added, resized, moved
+   * - 1
+     - sizing on `signoff`'s parasitics
+     - -0.147 ns
+     - +0.069 ns
+     - 0, 33, 24
+   * - 2
+     - sizing on round 1 extracted
+     - +0.045 ns
+     - +0.063 ns
+     - 0, 4, 4
+   * - 3
+     - a buf_4 at each driver with an edge over 0.35 ns near failing paths, then sizing
+     - +0.059 ns
+     - +0.118 ns (`signoff` +0.118 ns)
+     - 4, 0, 0
+
+Verification
+------------
+
+Revision B carries metal revision 1's function as ordinary source in ``rtl/``, ``model/`` and ``tb/``, and its
+testbench equals the locked testbench. An extra bench of four runs, written from the specification, checks the idle
+outputs cycle by cycle, mid-frame and mid-line resets of both domains, and every pixel register's reset value after
+a mid-frame reset. Its runs count in coverage and mutants. The results are in the README, section Targets and
+results.
+
+Two of `signoff`'s mutants survive within its bars: 102 (``u_line_store.early_valid`` reset value inverted) and 108
+(``u_dcg_merge.stage_valid`` reset value stuck at 1). Both show only after a pixel reset shorter than the specified
+125 ns (a probe showed 102 at 20 ns and below), so no test within the specification catches them. The project's
+clock-gate check catches the first kind on the RTL.
+
+A probe put 66 faults into the 22 gates (test enable inverted, enable stuck at 0 or 1). 14 of them escape both
+benches. They are always-open faults of seven gates whose extra loads nothing reads (pipe, window, line-store
+capture, lane 2, table command, calibration host word and the copy crossing's data), and they change power only.
+
+Building and checking
+---------------------
+
+``make`` runs the flow through placement, and ``make signoff`` builds every level from a clean checkout. A stage
+reruns when the content of its inputs changes, and ``build/`` may be a link to a cache folder. The routed base
+database that ``make`` builds is the start of the ECO rounds. The flow repeats exactly at its fixed 8 threads, and a
+change to the base layout restarts every later stage. ``make signoff`` leaves the views of the three revisions, the
+spare list among them, in ``build/views/base``, ``build/views/eco115`` and ``build/views/eco120``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds or checks
+   * - ``synth``
+     - ORFS synthesis of the RTL, and the cell count without buffers and ties
+   * - ``floorplan``, ``scan``, ``pdn``, ``place``
+     - the project's own OpenROAD stages, each writing a database under ``build/flow/``
+   * - ``cts``, ``route``, ``gds``, ``views``
+     - clock tree, routing, layout stream and the base revision's views
+   * - ``eco``, ``eco-views``, ``eco-changes``
+     - the three ECO rounds on the base's routed database, the 115 MHz revision's views, and the cells that the
+       rounds changed
+   * - ``time-115``
+     - the base timed at 115 MHz on sign-off's parasitics, with failing endpoints by class
+   * - ``eco120``, ``eco120-views``, ``eco120-changes``
+     - rounds 4 to 12 from the 115 MHz revision's last round, the 120 MHz revision's views, and the cells that all
+       rounds from the base changed
+   * - ``time-120``, ``eco120-table``
+     - the 115 MHz revision timed at 120 MHz on its sign-off's parasitics, and each 120 MHz round's layout timed on
+       the next round's extraction (the last on sign-off's) with its cells changed against the base
+   * - ``feed-points``
+     - the IR-drop feed points of the assumed die straps, into ``signoff/alrescha_feed.toml``
+   * - ``check-floorplan``, ``check-constraints``, ``check-clock``, ``check-scan``, ``check-clock-gate``,
+       ``check-frozen-cells``
+     - the project's own checks of the targets that `signoff` does not measure. ``check-floorplan`` holds the spare
+       cells to their plan, and with ``ROUTED_DB`` set the decap too.
+   * - ``decap-capacitance``
+     - the capacitance of the kit's decap cells by AC analysis in ngspice
+   * - ``bench-extra``
+     - the sign-off bench's full-size frame without an end of frame
+   * - ``register-activity``
+     - each register's load fraction and each clock gate's enabled fraction on the workload's video window
+   * - ``signoff``
+     - every level from a clean checkout to GDS and views, then ``signoff run`` in full and the project's own checks
+       at each level
+
+Other configurations and scripts are run by hand:
+
+- ``signoff/alrescha_extra_drc.toml``, ``signoff/alrescha_eco115_extra_drc.toml`` and
+  ``signoff/alrescha_eco120_extra_drc.toml`` run IHP's extra DRC rules on each revision, which takes about half an
+  hour each (run drc-extra-4).
+- ``signoff/alrescha_density.toml`` runs the density rules, which fail on the unfilled block.
+- ``scripts/clock_tree_power.sh`` gives the clock tree and the registers by power from a routed database and its
+  power run.
+- ``scripts/heavy_edge.sh`` gives the decap that the heaviest video edge needs. ``make signoff`` runs it at each
+  level.
+- ``scripts/decap_reach.tcl`` gives the grid resistance from the decap to the flops against the window that
+  ``REACH_WINDOW_NS`` gives (runs decap-reach-1 and decap-reach-2), with a solver (``scripts/decap_reach.py``) that
+  needs only the Python standard library.
+
+The test command ``make ci`` (also called by ``.ci/run``) first runs `signoff` on the function with the locked and
+the extra bench (``signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants``). It then runs the
+clock-gate check on every gate, the register activity measurement, the full-size frame without an end of frame,
+synthesis and the flow through placement, the constraint check of the placed design, and ``signoff run --early`` on
+the placed database at the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
+check and the four-state reset check follow. Each project check runs together with a test that shows it failing on a
+bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
+checks need a routed database, so they run in ``make signoff`` and not in CI. CI ends with a line
+``N passed, M failed``. Run release-4 gives the count on a clean clone of commit e8af316.
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its commit in a clean folder with ``build/`` empty or missing, by ``make signoff`` and
+the release bars that the README, section Releases, lists. At release 1.2 (``git checkout 981815b``) the command
+``make signoff`` builds and signs off four levels, the two of release 1.1 and their metal revisions, and the release
+bars add::
+
+   signoff run signoff/alrescha_fix1.toml --release --out build/signoff/release_fix1
+   signoff run signoff/alrescha_eco115_fix1.toml --release --out build/signoff/release_eco115_fix1
 
 Metal revision 1 of release 1.2
 -------------------------------

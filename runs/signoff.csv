@@ -52,6 +52,24 @@ alrescha_eco115_fix1,setup_slack_ns,0.11519
 alrescha_eco115_fix1,synth_cells,37434
 alrescha_eco115_fix1,timed_endpoints,14920
 alrescha_eco115_fix1,wire_length_um,1.81078e+06
+alrescha_eco120,bench_pixels_per_kcycle,1000
+alrescha_eco120,bench_workload_end_ns,1.20622e+06
+alrescha_eco120,bench_workload_start_ns,561649
+alrescha_eco120,cell_area_um2,550990
+alrescha_eco120,core_area_um2,2.51976e+06
+alrescha_eco120,die_area_um2,2.61191e+06
+alrescha_eco120,eco_touched_cells_pct,1.35932
+alrescha_eco120,excepted_endpoints,648
+alrescha_eco120,exceptions,14
+alrescha_eco120,hold_slack_ns,0.034236
+alrescha_eco120,max_delays_ns,8
+alrescha_eco120,outline_aspect,1.60008
+alrescha_eco120,period_ns,8.3333
+alrescha_eco120,power_mw,37.8102
+alrescha_eco120,setup_slack_ns,0.044354
+alrescha_eco120,synth_cells,35101
+alrescha_eco120,timed_endpoints,14966
+alrescha_eco120,wire_length_um,1.78336e+06
 alrescha_fix1,bench_pixels_per_kcycle,1000
 alrescha_fix1,bench_workload_end_ns,1.26455e+06
 alrescha_fix1,bench_workload_start_ns,561649
