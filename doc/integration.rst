@@ -406,6 +406,10 @@ extraction of the previous round. Only the last round is signed off by `signoff`
      - +0.118 ns (`signoff` +0.118 ns)
      - 4, 0, 0
 
+The 120 MHz revision is built by rounds 4 to 13 (``eco/round4.tcl`` to ``eco/round13.tcl``) on the 115 MHz
+revision's last round, each on its own extraction of the previous layout. Their table is in the README, section ECO
+rounds to 120 MHz, and runs eco120-1 to eco120-4 record them.
+
 Verification
 ------------
 

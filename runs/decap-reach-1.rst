@@ -19,7 +19,8 @@ and check. The command, in a checkout with the routed database in ``build/flow``
     REACH_DB=build/flow/6_final.odb REACH_OUT=build/reach \
         openroad -no_init -no_splash -threads 4 -exit scripts/decap_reach.tcl
 
-It ran in 27 s and ended with::
+Since run decap-reach-2 the script takes the window from ``REACH_WINDOW_NS`` and has no default, so this run is
+repeated with ``REACH_WINDOW_NS=1.11`` added. It ran in 27 s and ended with::
 
     decap_reach: VDD, 50590 nodes, 53843 resistors, 0 overlap joins, 20466 vias, 31761 cell pins
     decap_reach: VSS, 51285 nodes, 54586 resistors, 0 overlap joins, 20829 vias, 31761 cell pins

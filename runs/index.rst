@@ -291,12 +291,145 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - DEFs equal to runs power-2 and power-3
+   * - decap-reach-2, revision B base
+     - 9d12c40 layout
+     - grid resistance from the decap to the flops
+     -
+     -
+     -
+     -
+     -
+     - 1.135 ns against the 1.33 ns window, no shortfall
+   * - drc-extra-4, revision B
+     - 5283fc7 and fefa528 layouts
+     - IHP's extra rules at 110, 115 and 120 MHz
+     -
+     -
+     -
+     -
+     - 0 (KLayout, 862 rules each)
+     -
+   * - timing-120-1
+     - 5283fc7 layout (115 MHz)
+     - the 115 MHz grade timed at 120 MHz on sign-off's parasitics
+     - -0.233 ns
+     - -11.995 ns
+     - +0.085 ns (fast)
+     -
+     -
+     - 104 failing: 44 calibration reads, 58 direction, 2 line store
+   * - eco120-1 to eco120-3
+     - fefa528
+     - ECO rounds 4 to 12, three attempts
+     - -0.256, -0.066, +0.044 ns
+     - -1.266, -0.263, 0 ns
+     - +0.084 ns (fast)
+     - 0
+     - 0
+     - 604 touched from the base (project's count)
+   * - eco120-4, revision B 120 MHz
+     - fefa528
+     - round 13 and sign-off, 120 MHz
+     - +0.044 ns
+     - 0
+     - +0.034 ns (shift, fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - 550,990 um2; 37.81 mW; 523 cells touched (1.36%)
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
 
 Timing ECO rounds
 -----------------
+
+Release 2.1 (runs timing-120-1 and eco120-1 to eco120-4): rounds 4 to 13 take the 115 MHz grade (round 3, whose
+layout times -0.233 ns, TNS -11.995 ns and 104 failing endpoints at 120 MHz) on to 120 MHz. Each round's figures are
+its layout on the next round's extraction, the last on `signoff`'s (``make eco120-table``), at the slow corner for
+setup and the fast corner for hold. Cells added, resized and moved are the round's own count, the total from the base
+the project's ``scripts/eco_changes.tcl`` against revision B's base, which also takes antenna diodes and counts a
+resized and moved cell twice (`signoff` counts 523 cells, 1.36%, after round 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Setup WNS, TNS
+     - Failing endpoints
+     - Hold WNS, fast
+     - Added, resized, moved (removed)
+     - Touched from the base
+   * - 4
+     - sg13g2_buf_4 at 43 drivers with edges over 0.3 ns
+     - -0.233, -10.911 ns
+     - 93
+     - +0.085 ns
+     - 43, 0, 0
+     - 112 (0.29%)
+   * - 5
+     - one sg13g2_buf_16 at the pin for each of 54 calibration read chains
+     - -0.221, -4.852 ns
+     - 50
+     - +0.076 ns
+     - 0, 54, 296 (48)
+     - 421 (1.09%)
+   * - 6
+     - sizing
+     - -0.256, -1.266 ns
+     - 14
+     - +0.084 ns
+     - 0, 64, 47
+     - 532 (1.38%)
+   * - 7
+     - sg13g2_buf_4 at 4 drivers with edges over 0.3 ns
+     - -0.095, -0.543 ns
+     - 12
+     - +0.076 ns
+     - 4, 0, 0
+     - 536 (1.39%)
+   * - 8
+     - sizing
+     - -0.076, -0.329 ns
+     - 7
+     - +0.084 ns
+     - 0, 6, 6
+     - 548 (1.42%)
+   * - 9
+     - one buffer pair in series merged
+     - -0.066, -0.262 ns
+     - 7
+     - +0.076 ns
+     - 0, 1, 1 (1)
+     - 549 (1.43%)
+   * - 10
+     - sizes tried one at a time, kept where TNS falls
+     - -0.044, -0.112 ns
+     - 5
+     - +0.084 ns
+     - 0, 9, 6
+     - 562 (1.46%)
+   * - 11
+     - the same
+     - -0.019, -0.019 ns
+     - 2
+     - +0.078 ns
+     - 0, 7, 6
+     - 575 (1.49%)
+   * - 12
+     - the same, against 60 ps more setup uncertainty
+     - +0.044, 0 ns
+     - 0
+     - +0.084 ns
+     - 0, 20, 13
+     - 604 (1.57%)
+   * - 13
+     - the buffer of a macro read pin over its load limit moved to the pin
+     - +0.044 ns, 0 (`signoff`)
+     - 0
+     - +0.078 ns (`signoff`)
+     - 0, 0, 4
+     - 608 (1.58%)
 
 Release 1.1 (run eco-2): each round starts from the previous one, counts are against the base's 39,848 functional
 standard cells (placed standard cells without fill, decap, spare and spare tie cells), and setup is from `signoff`
