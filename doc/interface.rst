@@ -23,7 +23,7 @@ All pixel ports are synchronous to `clk_pix`, all register ports to `clk_reg`. T
      - in
      - 1
      -
-     - pixel clock, 110 MHz (115 MHz after the timing ECO)
+     - pixel clock, 110 MHz (115 or 120 MHz after the timing ECO)
    * - `rst_pix_n`
      - in
      - 1

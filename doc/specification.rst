@@ -7,8 +7,8 @@ large photodiode (LPD), fills the plane that each row pair lacks, corrects the s
 calibration and a per-channel gain loop, and blends both into one 20-bit linear stream at one pixel per cycle.
 
 The block is one flat level, `alrescha`, on IHP SG13G2. It contains about 30,000 standard cells and six
-RM_IHPSG13_1P_512x64_c2_bm_bist macros. The pixel clock runs at 110 MHz in the base revision and at 115 MHz after
-the timing ECO. The ports, the pixel function and the registers are in the Alrescha-HDR Interface, which is the
+RM_IHPSG13_1P_512x64_c2_bm_bist macros. The pixel clock runs at 110 MHz in the base revision, and at 115 and 120 MHz
+in the two timing ECO revisions. The ports, the pixel function and the registers are in the Alrescha-HDR Interface, which is the
 reference for verification.
 
 Data flow
@@ -116,7 +116,9 @@ The host read register ``u_calib.host_word`` takes each bit from one of the two 
 pins for that bit stand about 830 um apart along the calibration row. At 115 MHz this is the slowest path of the
 block: the macro's clock-to-output is 6.85 ns at the slow corner, which leaves about 1 ns for the wire, the read
 multiplexer and the register's setup. Global placement puts the register and its multiplexer near the east macro's
-pins, so the west macro's read data crosses about 800 um, buffered after routing.
+pins, so the west macro's read data crosses about 800 um, buffered after routing. At 120 MHz the chain of wire
+buffers on that read data is one sg13g2_buf_16 at the macro pin instead (ECO round 5, run eco120-1), since the wire's
+own RC is small at this length and the lighter pin load shortens the macro's clock-to-output.
 
 A trial placed each bit's gates that read a pin beside that pin, and the register with the rest of its fan-in
 midway between the bit's two pins (run route-6). The enable and select nets of the multiplexer then spanned 700 um
@@ -183,7 +185,7 @@ Clocks, resets and test
      - Scan shift mode `shift`
    * - `clk_pix`
      - southwest corner
-     - 110 MHz (9.0909 ns), 115 MHz after the ECO
+     - 110 MHz (9.0909 ns), 115 and 120 MHz after the ECO
      - 25 MHz
    * - `clk_reg`
      - south edge
