@@ -16,7 +16,7 @@ SDC
 output=$(FUNC_SDC=$PWD/$bad IN_DB=$db openroad -no_init -no_splash -threads 2 -exit scripts/check_constraints.tcl 2>&1)
 echo "$output" | grep "check_constraints: FAIL" | head -3
 sdc_failed=0
-if echo "$output" | grep -q "match nothing" && ! echo "$output" | grep -q "check_constraints: PASS"; then
+if grep -q "match nothing" <<< "$output" && ! grep -q "check_constraints: PASS" <<< "$output"; then
   sdc_failed=1
 fi
 
@@ -33,8 +33,8 @@ IN_DB=$db OUT_DB=build/tests/cut_supply.odb openroad -no_init -no_splash -exit b
 output=$(IN_DB=build/tests/cut_supply.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_constraints.tcl 2>&1)
 echo "$output" | grep "check_constraints: FAIL" | head -3
 supply_failed=0
-if echo "$output" | grep -q "1 supply pins not on VDD or VSS, first spare_c00_inv_2_0/VDD" \
-   && ! echo "$output" | grep -q "check_constraints: PASS"; then
+if grep -q "1 supply pins not on VDD or VSS, first spare_c00_inv_2_0/VDD" <<< "$output" \
+   && ! grep -q "check_constraints: PASS" <<< "$output"; then
   supply_failed=1
 fi
 

@@ -17,7 +17,7 @@ awk 'done == 0 && /u_line_store\.mem_(addr|enable)/ && /_DFF/ { armed = 1 }
 output=$(NETLIST=$bad sta -no_splash -exit scripts/check_macro_reset.tcl 2>&1)
 status=$?
 echo "$output" | grep -E "FAIL|PASS" | head -3
-if echo "$output" | grep -q "^FAIL: .*RESET_B" && ! echo "$output" | grep -q "^PASS"; then
+if grep -q "^FAIL: .*RESET_B" <<< "$output" && ! grep -q "^PASS" <<< "$output"; then
   echo "test_check_macro_reset: PASS, the check failed on the bad input"
   exit 0
 fi

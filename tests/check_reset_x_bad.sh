@@ -8,7 +8,7 @@ echo "test_check_reset_x: running the check without reset, which must fail"
 output=$(scripts/check_reset_x.sh "$netlist" +no_reset 2>&1)
 status=$?
 echo "$output" | tail -3
-if [ $status -ne 0 ] && echo "$output" | grep -q "unknown"; then
+if [ $status -ne 0 ] && grep -q "unknown" <<< "$output"; then
   echo "test_check_reset_x: PASS, the check failed on the bad input"
   exit 0
 fi

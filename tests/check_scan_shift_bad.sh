@@ -211,15 +211,15 @@ faults=()
 [ $spliced_status -eq 0 ] && [ "$(echo "$spliced_output" | tail -1)" = "check_scan_shift: PASS" ] \
   && [ -n "$before" ] && [ "$length" = $((before + 1)) ] \
   && echo "$spliced_output" | grep -Eq "^in chains [0-9]+ flops without scan: (.* )?$spare( |$)" || faults+=("spliced")
-[ $tied_status -ne 0 ] && echo "$tied_output" | grep -q "refused $mux to D of $spare with S on" \
+[ $tied_status -ne 0 ] && grep -q "refused $mux to D of $spare with S on" <<< "$tied_output" \
   && [ "$(echo "$tied_output" | tail -1)" = "check_scan_shift: FAIL" ] || faults+=("splice_tied")
-[ $cut_splice_status -ne 0 ] && echo "$cut_splice_output" | grep -q "$spare has no Q net" \
+[ $cut_splice_status -ne 0 ] && grep -q "$spare has no Q net" <<< "$cut_splice_output" \
   && [ "$(echo "$cut_splice_output" | tail -1)" = "check_scan_shift: FAIL" ] || faults+=("splice_cut")
-[ $direct_status -ne 0 ] && echo "$direct_output" | grep -q "refused D of $spare without a scan multiplexer" \
+[ $direct_status -ne 0 ] && grep -q "refused D of $spare without a scan multiplexer" <<< "$direct_output" \
   && [ "$(echo "$direct_output" | tail -1)" = "check_scan_shift: FAIL" ] || faults+=("splice_direct")
-[ $stray_status -ne 0 ] && echo "$stray_output" | grep -q "1 flops without scan are on no chain and are no spares, first stray_flop" \
+[ $stray_status -ne 0 ] && grep -q "1 flops without scan are on no chain and are no spares, first stray_flop" <<< "$stray_output" \
   || faults+=("stray")
-[ $cut_status -ne 0 ] && echo "$cut_output" | grep -q "scan_chains: chain 3 " \
+[ $cut_status -ne 0 ] && grep -q "scan_chains: chain 3 " <<< "$cut_output" \
   && [ "$(echo "$cut_output" | tail -1)" = "check_scan_shift: FAIL" ] || faults+=("cut")
 [ $reset_status -ne 0 ] && echo "$reset_output" | grep -Eq "chain 3 length [0-9]+, [0-9]+ bits compared, [1-9]" \
   && echo "$reset_output" | grep -Eq "chain 2 length [0-9]+, [0-9]+ bits compared, 0 mismatches" \

@@ -36,7 +36,7 @@ run_case() {
   status=$?
   echo "$output" | grep -m1 "FAIL, " | sed "s/^/test_clock_tree_power: $name: /"
   if [ $status -ne 0 ] && [ "$(echo "$output" | tail -1)" = "clock_tree_power: FAIL" ] \
-     && echo "$output" | grep -q -- "$expect"; then
+     && grep -q -- "$expect" <<< "$output"; then
     echo "test_clock_tree_power: $name: the report failed as it should"
   else
     echo "test_clock_tree_power: $name: the report did not fail as expected (status $status)"

@@ -41,7 +41,7 @@ run_case() {
   output=$(scripts/heavy_edge.sh "$case_database" "$case_signoff" 2>&1)
   status=$?
   echo "$output" | grep -m1 "FAIL, " | sed "s/^/test_heavy_edge: $name: /"
-  if [ $status -ne 0 ] && echo "$output" | grep -q -- "FAIL, .*$expect"; then
+  if [ $status -ne 0 ] && grep -q -- "FAIL, .*$expect" <<< "$output"; then
     echo "test_heavy_edge: $name: the check failed as it should"
   else
     echo "test_heavy_edge: $name: the check did not fail as expected (status $status)"
