@@ -72,6 +72,14 @@ of its release.
      - 981815b
      - base, ECO, and metal revision 1 of each
      - 0x41480001, metal revision 1 0x41480101
+   * - 2.0
+     - 5283fc7
+     - revision B: base, ECO 115
+     - 0x41480002
+   * - 2.1
+     - 2341fe6
+     - revision B: base, ECO 115, ECO 120
+     - 0x41480002
 
 Outline and orientation
 -----------------------

@@ -336,6 +336,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - 550,990 um2; 37.81 mW; 523 cells touched (1.36%)
+   * - release-5, revision B
+     - 2341fe6
+     - sign-off and release bars, 110, 115 and 120 MHz
+     - +0.236, +0.118, +0.044 ns
+     - 0
+     - +0.034 ns
+     - 0
+     - 0 (KLayout, main rules; extra rules in drc-extra-4)
+     - DEFs equal to runs power-2, power-3 and eco120-1 to eco120-4
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

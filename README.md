@@ -15,8 +15,8 @@ and Design Review.
 ## Targets and results
 
 The figures come from runs power-2 and power-3 (commit 9d12c40, repeated by run release-4 at 5283fc7) and eco120-4
-(commit fefa528, working build). `alrescha` is one flat level, so its own timing is the flat timing. SRAM figures rest on
-the kit's Liberty views of the macro.
+(commit fefa528), all three repeated by run release-5 at 2341fe6. `alrescha` is one flat level, so its own timing is
+the flat timing. SRAM figures rest on the kit's Liberty views of the macro.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz |
 |---|---|---|---|---|
@@ -96,7 +96,7 @@ revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, 
 | 1.1 | 4e7a19b | decap, spare cells, three ECO rounds to 115 MHz | release-2 |
 | 1.2 | 981815b | metal revision 1 of both (SPD clip flag, ID 0x41480101) | release-3 |
 | 2.0 | 5283fc7 | revision B at 110 and 115 MHz (ID 0x41480002) | release-4 |
-| 2.1 | not yet recorded | revision B at 110, 115 and 120 MHz | release-5, being built |
+| 2.1 | 2341fe6 | revision B at 110, 115 and 120 MHz | release-5 |
 
 ## Open items
 
