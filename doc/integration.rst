@@ -505,7 +505,7 @@ the placed database at the three levels. The floorplan and scan checks (spare ce
 check and the four-state reset check follow. Each project check runs together with a test that shows it failing on a
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
 checks need a routed database, so they run in ``make signoff`` and not in CI. CI ends with a line
-``N passed, M failed``. Run release-5 gives the count on a clean clone of commit f081d0b.
+``N passed, M failed``. Run release-5 gives the count on a clean clone of commit 2341fe6.
 
 Rebuilding a release
 --------------------

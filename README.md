@@ -117,4 +117,6 @@ revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, 
 - The bench models one changed table word per frame and writes only words in the transition zone.
 - The clock check takes late-derated arrivals at both ends of the skew and counts the spare flops among the sinks.
 - Only each level's last ECO round is signed off. Earlier rounds are judged by the next round's extraction.
+- Release 2.1's passing `make signoff` was the second on its build folder. The first, on the empty folder, failed
+  only the 120 MHz record item, whose rows came in a later commit (run release-5).
 - `tb/pending` is the one open-items list, as `signoff` refuses a second (`signoff/pending`).
