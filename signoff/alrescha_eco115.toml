@@ -1,11 +1,20 @@
 include = ["signoff/alrescha_eco115.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_feed.toml"]
+name = "alrescha_eco115$variant"
 design = "designs/alrescha_eco115.json"
+
+# The routed round to judge: by default the level's last (round3, the folder final), so that the level's name, record
+# and figures are the released ones. An earlier round is judged as a variant of its own name, with the same limits,
+# SDC, frozen table and checks:
+#   signoff run signoff/alrescha_eco115.toml -D round=roundN -D variant=-roundN --out build/signoff/rounds/alrescha_eco115-roundN
+[vars]
+round = "final"
+variant = ""
 
 # Function is frozen, so the base revision's synthesized netlist stays the reference for equivalence
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
-odb = "build/eco/final/6_final.odb"
-gds = "build/eco/final/6_final.gds"
+odb = "build/eco/$round/6_final.odb"
+gds = "build/eco/$round/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.odb"

@@ -1,11 +1,20 @@
 include = ["signoff/alrescha_eco120.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_feed.toml"]
+name = "alrescha_eco120$variant"
 design = "designs/alrescha_eco120.json"
+
+# The routed round to judge: by default the level's last (round13, the folder final), so that the level's name, record
+# and figures are the released ones. An earlier round is judged as a variant of its own name, with the same limits,
+# SDC, frozen table and checks:
+#   signoff run signoff/alrescha_eco120.toml -D round=roundN -D variant=-roundN --out build/signoff/rounds/alrescha_eco120-roundN
+[vars]
+round = "final"
+variant = ""
 
 # Function is frozen, so the base revision's synthesized netlist stays the reference for equivalence
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
-odb = "build/eco120/final/6_final.odb"
-gds = "build/eco120/final/6_final.gds"
+odb = "build/eco120/$round/6_final.odb"
+gds = "build/eco120/$round/6_final.gds"
 
 # Frozen against the base, so that the 115 MHz rounds count as touched as well
 [frozen]
