@@ -27,7 +27,8 @@ check-frozen-cells:
 	START_DB=$(FROZEN_START_DB) REVISION_DB=$(FROZEN_DB) \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/check_frozen_cells.tcl
 
-# The frozen cell check must fail on a moved, a resized, a removed and an added flop, a moved and a re-tied spare,
+# The frozen cell check must fail on a moved, a resized, a removed and an added flop, a moved, a re-tied, a removed
+# and an added spare,
 # and an unknown spare in the list of used spares
 test-check-frozen-cells:
 	tests/check_frozen_cells_bad.sh $(FROZEN_START_DB)

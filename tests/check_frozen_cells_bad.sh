@@ -148,17 +148,64 @@ set file [open $::env(FAULTS) a]
 puts $file [llength $spares]
 close $file
 TCL
+# Write a copy with one spare removed and one spare added, and nothing else changed
+cat > "$work/write_spare_copy.tcl" <<'TCL'
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set inverters {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_inv_2"} {
+        lappend inverters [$inst getName]
+    }
+}
+if {[llength $inverters] == 0} {
+    puts "write_spare_copy: no spare sg13g2_inv_2"
+    exit 1
+}
+
+# Remove the first spare inverter, freeing it and its nets of dont_touch, since odb refuses to destroy it otherwise
+set removed [lindex [lsort $inverters] 0]
+set inst [$block findInst $removed]
+lassign [$inst getLocation] x y
+$inst setDoNotTouch 0
+foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+    }
+}
+odb::dbInst_destroy $inst
+puts "write_spare_copy: removed spare $removed"
+
+# Add a spare inverter of a name that the start lacks, in the removed one's place
+set added [odb::dbInst_create $block [$db findMaster sg13g2_inv_2] spare_frozen_test_added]
+$added setLocation $x $y
+$added setPlacementStatus PLACED
+puts "write_spare_copy: added spare spare_frozen_test_added"
+write_db $::env(SPARE_DB)
+set file [open $::env(FAULTS) w]
+puts $file "$removed\nspare_frozen_test_added"
+close $file
+TCL
+
 echo "check_frozen_cells_bad: writing an unchanged, a faulty and a spare-less copy of $start_db"
 START_DB=$start_db GOOD_DB=$work/unchanged.odb BAD_DB=$work/faulty.odb BARE_DB=$work/no_spares.odb \
     FAULTS=$work/faults.txt "${openroad_cmd[@]}" "$work/write_copies.tcl" > "$work/write_copies.log" 2>&1 \
     || { tail -5 "$work/write_copies.log"; fail "openroad could not write the copies"; }
 grep "^write_copies:" "$work/write_copies.log"
-for copy in unchanged faulty no_spares; do
+echo "check_frozen_cells_bad: writing a copy of $start_db with a spare removed and a spare added"
+START_DB=$start_db SPARE_DB=$work/spare_changes.odb FAULTS=$work/spare_faults.txt \
+    "${openroad_cmd[@]}" "$work/write_spare_copy.tcl" > "$work/write_spare_copy.log" 2>&1 \
+    || { tail -5 "$work/write_spare_copy.log"; fail "openroad could not write the spare copy"; }
+grep "^write_spare_copy:" "$work/write_spare_copy.log"
+for copy in unchanged faulty no_spares spare_changes; do
     [ -s "$work/$copy.odb" ] || fail "the copy $copy.odb is missing"
 done
 mapfile -t faults < "$work/faults.txt"
 [ "${#faults[@]}" -eq 8 ] || fail "expected 8 lines in $work/faults.txt, found ${#faults[@]}"
 spare_count=${faults[7]}
+mapfile -t spare_faults < "$work/spare_faults.txt"
+[ "${#spare_faults[@]}" -eq 2 ] || fail "expected 2 lines in $work/spare_faults.txt, found ${#spare_faults[@]}"
 
 # Write the lists of used spares
 printf '# Spares used by the revision\n\n%s\n%s\n' "${faults[4]}" "${faults[5]}" > "$work/used.txt"
@@ -235,6 +282,17 @@ if FROZEN_SPARES_USED=$work/used.txt run_failing faulty_used "$work/faulty.odb";
     expect faulty_used "start cells unchanged, 4 mismatches"
     expect faulty_used "$((spare_count - 2)) spare cells compared and 2 listed as used, $((spare_count - 2)) unchanged, 0 mismatches"
     reject faulty_used "MISMATCH changed spare"
+fi
+
+# Check the copy with a removed and an added spare, which must fail on both and on nothing else
+echo "check_frozen_cells_bad: checking the copy with a removed and an added spare"
+if run_failing spare_changes "$work/spare_changes.odb"; then
+    expect spare_changes "check_frozen_cells: FAIL"
+    expect spare_changes "MISMATCH removed spare ${spare_faults[0]} (sg13g2_inv_2)"
+    expect spare_changes "MISMATCH added spare ${spare_faults[1]} (sg13g2_inv_2)"
+    expect spare_changes "start cells unchanged, 0 mismatches"
+    expect spare_changes "$((spare_count + 1)) spare cells compared and 0 listed as used, $((spare_count - 1)) unchanged, 2 mismatches"
+    reject spare_changes "MISMATCH changed"
 fi
 
 # Check lists of used spares that the check must refuse
