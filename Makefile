@@ -169,7 +169,7 @@ signoff-eco: eco eco-views
 	signoff run signoff/alrescha_eco115.toml $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-frozen-cells test-check-frozen-cells || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb SCAN_LEVEL=eco115 || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
 	scripts/heavy_edge.sh $(ECO_DIR)/final/6_final.odb $(ECO_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \

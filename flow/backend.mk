@@ -37,13 +37,14 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/fix.stamp | $(FLOW_DIR)/5_repaired.odb
 	IN_DB=$(FLOW_DIR)/5_repaired.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports/fix $(OPENROAD) flow/scripts/fix.tcl 2>&1 | tee $(FLOW_DIR)/fix.log
 
 # Layout stream and picture
+# The picture stays in the build folder; `make pictures` copies the committed ones into runs/.
 gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/fix.stamp FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/fix.stamp flow/scripts/finish.tcl flow/scripts/picture.py
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.odb
-	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=runs/routed.png $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
+	IN_DB=$(FLOW_DIR)/6_final.odb PICTURE=$(FLOW_DIR)/routed.png $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log
 
 # Hand-off views, one session a corner
 views: $(VIEW_DIR)/views.done
@@ -75,3 +76,10 @@ test-check-clock: $(CLOCK_DB)
 	    test $${PIPESTATUS[0]} -ne 0
 	grep -q "skew .* (target 0.010): FAIL" $(FLOW_DIR)/test_check_clock.log
 	@echo "test-check-clock: check_clock failed on the 0.01 ns skew target, as it must"
+
+# The committed layout pictures, copied from the build: the base, and each ECO level's last round
+.PHONY: pictures
+pictures:
+	cp $(FLOW_DIR)/routed.png runs/routed.png
+	cp build/eco/final/routed.png runs/routed-eco115.png
+	cp build/eco120/final/routed.png runs/routed-eco120.png

@@ -5,10 +5,11 @@ SCAN_DB ?= $(FLOW_DIR)/6_final.odb
 .PHONY: check-scan test-check-scan
 
 # Trace and shift every scan chain of the netlist
-# Every revision names its database 6_final.odb, so the work folder takes the name of the database's folder as well,
-# to keep two revisions checked at once apart.
+# Every level names its database 6_final.odb, so each level works in a folder of its own (SCAN_LEVEL: base, eco115 or
+# eco120), and checks of two levels at once under make -j keep apart.
+SCAN_LEVEL ?= base
 check-scan: $(SCAN_DB)
-	SCAN_CHECK_DIR=build/scan_check/$(notdir $(patsubst %/,%,$(dir $(SCAN_DB)))) scripts/check_scan_shift.sh $(SCAN_DB)
+	SCAN_CHECK_DIR=build/scan_check/$(SCAN_LEVEL) scripts/check_scan_shift.sh $(SCAN_DB)
 
 # The scan check must shift a spare flop spliced in through a scan multiplexer, and fail on a cut chain, a flop held
 # in reset, a stray flop without scan, and a splice with its select on a tie, its Q open or no multiplexer
@@ -28,7 +29,6 @@ check-frozen-cells:
 	    openroad -no_init -no_splash -threads 4 -exit scripts/check_frozen_cells.tcl
 
 # The frozen cell check must fail on a moved, a resized, a removed and an added flop, a moved, a re-tied, a removed
-# and an added spare,
-# and an unknown spare in the list of used spares
+# and an added spare, and an unknown spare in the list of used spares
 test-check-frozen-cells:
 	tests/check_frozen_cells_bad.sh $(FROZEN_START_DB)

@@ -34,7 +34,7 @@ $(ECO_DIR)/round1/6_final.gds: $(ECO_DIR)/round1.stamp | $(FLOW_DIR)/6_final.gds
 	mkdir -p $(ECO_DIR)/round1
 	IN_DB=$(FLOW_DIR)/6_final.odb IN_PARASITICS=$(BASE_PARASITICS) OUT_DB=$(ECO_DIR)/round1/6_final.odb \
 	    REPORT_DIR=$(ECO_DIR)/round1/reports $(OPENROAD) eco/round1.tcl 2>&1 | tee $(ECO_DIR)/round1.log
-	IN_DB=$(ECO_DIR)/round1/6_final.odb PICTURE=runs/routed-eco115.png \
+	IN_DB=$(ECO_DIR)/round1/6_final.odb PICTURE=$(ECO_DIR)/round1/routed.png \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/round1-finish.log
 	ln -sfn $(ECO_LAST) $(ECO_DIR)/final
 
@@ -47,7 +47,7 @@ $(ECO_DIR)/round2/6_final.gds: $(ECO_DIR)/round2.stamp | $(ECO_DIR)/round1/6_fin
 	mkdir -p $(ECO_DIR)/round2
 	IN_DB=$(ECO_DIR)/round1/6_final.odb OUT_DB=$(ECO_DIR)/round2/6_final.odb \
 	    REPORT_DIR=$(ECO_DIR)/round2/reports $(OPENROAD) eco/round2.tcl 2>&1 | tee $(ECO_DIR)/round2.log
-	IN_DB=$(ECO_DIR)/round2/6_final.odb PICTURE=runs/routed-eco115.png \
+	IN_DB=$(ECO_DIR)/round2/6_final.odb PICTURE=$(ECO_DIR)/round2/routed.png \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/round2-finish.log
 	ln -sfn $(ECO_LAST) $(ECO_DIR)/final
 
@@ -60,7 +60,7 @@ $(ECO_DIR)/round3/6_final.gds: $(ECO_DIR)/round3.stamp | $(ECO_DIR)/round2/6_fin
 	mkdir -p $(ECO_DIR)/round3
 	IN_DB=$(ECO_DIR)/round2/6_final.odb OUT_DB=$(ECO_DIR)/round3/6_final.odb \
 	    REPORT_DIR=$(ECO_DIR)/round3/reports $(OPENROAD) eco/round3.tcl 2>&1 | tee $(ECO_DIR)/round3.log
-	IN_DB=$(ECO_DIR)/round3/6_final.odb PICTURE=runs/routed-eco115.png \
+	IN_DB=$(ECO_DIR)/round3/6_final.odb PICTURE=$(ECO_DIR)/round3/routed.png \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_DIR)/round3-finish.log
 	ln -sfn $(ECO_LAST) $(ECO_DIR)/final
 

@@ -33,7 +33,7 @@ $(ECO120_DIR)/$(1)/6_final.gds: $(ECO120_DIR)/$(1).stamp | $(3)
 	mkdir -p $(ECO120_DIR)/$(1)
 	IN_DB=$(dir $(3))6_final.odb OUT_DB=$(ECO120_DIR)/$(1)/6_final.odb \
 	    REPORT_DIR=$(ECO120_DIR)/$(1)/reports $(OPENROAD) eco/$(1).tcl 2>&1 | tee $(ECO120_DIR)/$(1).log
-	IN_DB=$(ECO120_DIR)/$(1)/6_final.odb PICTURE=runs/routed-eco120.png \
+	IN_DB=$(ECO120_DIR)/$(1)/6_final.odb PICTURE=$(ECO120_DIR)/$(1)/routed.png \
 	    $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO120_DIR)/$(1)-finish.log
 	ln -sfn $(ECO120_LAST) $(ECO120_DIR)/final
 endef
@@ -72,7 +72,7 @@ signoff-eco120: eco120 eco120-views
 	signoff run signoff/alrescha_eco120.toml $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-frozen-cells test-check-frozen-cells FROZEN_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO120_DIR)/final/6_final.odb SCAN_LEVEL=eco120 || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
 	scripts/heavy_edge.sh $(ECO120_DIR)/final/6_final.odb $(ECO120_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO120_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
