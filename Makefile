@@ -134,10 +134,11 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/activity.mk
 include flow/eco120.mk
+include flow/rounds.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
 # ECO rounds to 115 MHz on the base's routed database and on from there to 120 MHz, signoff and the own checks at
-# each level.
+# each level, then signoff on every earlier round of both ECO levels (flow/rounds.mk).
 # signoff's figures are recorded only by hand, with RECORD=--record.
 .PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
@@ -148,6 +149,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco120 || status=1; \
+	$(MAKE) --no-print-directory signoff-rounds || status=1; \
 	exit $$status
 
 signoff-base: gds views
@@ -160,6 +162,8 @@ signoff-base: gds views
 	$(MAKE) --no-print-directory check-scan test-check-scan check-clock-gate || status=1; \
 	NETLIST=$(SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(SIGNOFF_OUT)/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory check-sdc-period test-check-sdc-period || status=1; \
+	scripts/check_sdc_period.sh handoff $(VIEW_DIR)/alrescha_func.sdc 9.0909 || status=1; \
 	exit $$status
 
 # The spare plan is judged on the base's placement: the rounds hold the spares, and the tree, repair and hold
@@ -174,4 +178,5 @@ signoff-eco: eco eco-views
 	scripts/heavy_edge.sh $(ECO_DIR)/final/6_final.odb $(ECO_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(ECO_SIGNOFF_OUT)/layout/final.v || status=1; \
+	scripts/check_sdc_period.sh handoff $(ECO_VIEW_DIR)/alrescha_func.sdc 8.6957 || status=1; \
 	exit $$status

@@ -32,3 +32,14 @@ check-frozen-cells:
 # and an added spare, and an unknown spare in the list of used spares
 test-check-frozen-cells:
 	tests/check_frozen_cells_bad.sh $(FROZEN_START_DB)
+
+# Each level's SDC gives its own pixel period, and a PIX_PERIOD_NS in the environment stops its read
+.PHONY: check-sdc-period test-check-sdc-period
+SDC_PERIOD_DB ?= $(FLOW_DIR)/place.odb
+check-sdc-period: $(SDC_PERIOD_DB)
+	scripts/check_sdc_period.sh source $(SDC_PERIOD_DB) flow/constraints/alrescha_func.sdc 9.0909
+	scripts/check_sdc_period.sh source $(SDC_PERIOD_DB) flow/constraints/alrescha_eco115_func.sdc 8.6957
+	scripts/check_sdc_period.sh source $(SDC_PERIOD_DB) flow/constraints/alrescha_eco120_func.sdc 8.3333
+
+test-check-sdc-period: $(SDC_PERIOD_DB)
+	tests/check_sdc_period_bad.sh $(SDC_PERIOD_DB)

@@ -15,7 +15,7 @@ time-115:
 	    spef=$(BASE_PARASITICS)/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
 	    for mode in func shift; do \
 	        TIME_DATABASE=$(FLOW_DIR)/6_final.odb TIME_SPEF=$$spef TIME_CORNER=$$corner TIME_MODE=$$mode \
-	            PIX_PERIOD_NS=8.6957 TIME_REPORT=build/time115/$${corner}_$$mode.rpt \
+	            TIME_FUNC_SDC=flow/constraints/alrescha_eco115_func.sdc TIME_REPORT=build/time115/$${corner}_$$mode.rpt \
 	            $(OPENROAD) scripts/time_period.tcl > build/time115/$${corner}_$$mode.log 2>&1 || exit 1; \
 	    done; \
 	done

@@ -13,7 +13,7 @@ time-120:
 	    spef=$(ECO115_PARASITICS)/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
 	    for mode in func shift; do \
 	        TIME_DATABASE=$(ECO_DIR)/final/6_final.odb TIME_SPEF=$$spef TIME_CORNER=$$corner TIME_MODE=$$mode \
-	            PIX_PERIOD_NS=8.3333 TIME_PATHS=10 TIME_REPORT=build/time120/$${corner}_$$mode.rpt \
+	            TIME_FUNC_SDC=flow/constraints/alrescha_eco120_func.sdc TIME_PATHS=10 TIME_REPORT=build/time120/$${corner}_$$mode.rpt \
 	            $(OPENROAD) scripts/time_period.tcl > build/time120/$${corner}_$$mode.log 2>&1 || exit 1; \
 	    done; \
 	done
@@ -77,6 +77,7 @@ signoff-eco120: eco120 eco120-views
 	scripts/heavy_edge.sh $(ECO120_DIR)/final/6_final.odb $(ECO120_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO120_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(ECO120_SIGNOFF_OUT)/layout/final.v || status=1; \
+	scripts/check_sdc_period.sh handoff $(ECO120_VIEW_DIR)/alrescha_func.sdc 8.3333 || status=1; \
 	exit $$status
 $(eval $(call eco120_round,round7,$(ECO120_DIR)/round6.stamp,$(ECO120_DIR)/round6/6_final.gds))
 $(eval $(call eco120_round,round8,$(ECO120_DIR)/round7.stamp,$(ECO120_DIR)/round7/6_final.gds))
@@ -94,7 +95,7 @@ eco120-table:
 	    for corner in slow fast; do \
 	        spef=$$dir/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
 	        TIME_DATABASE=$(ECO120_DIR)/$$round/6_final.odb TIME_SPEF=$$spef TIME_CORNER=$$corner TIME_MODE=func \
-	            PIX_PERIOD_NS=8.3333 TIME_PATHS=0 TIME_REPORT=build/time120/rounds/$${round}_$$corner.rpt \
+	            TIME_FUNC_SDC=flow/constraints/alrescha_eco120_func.sdc TIME_PATHS=0 TIME_REPORT=build/time120/rounds/$${round}_$$corner.rpt \
 	            $(OPENROAD) scripts/time_period.tcl > build/time120/rounds/$${round}_$$corner.log 2>&1 || exit 1; \
 	        grep -E "^(setup|hold):" build/time120/rounds/$${round}_$$corner.rpt | sed "s/^/$$round $$corner /"; \
 	    done; \

@@ -48,10 +48,13 @@ step test-extra-bench tests/extra_bench_bad.sh build/ci/extra_bench_bad
 step place make place
 step constraints make check-constraints
 step test-constraints tests/check_constraints_bad.sh build/flow/place.odb
+step sdc-period make check-sdc-period
+step test-sdc-period make test-check-sdc-period
 step early signoff_step signoff/alrescha.toml build/ci/early --early build/flow/place.odb
 step early-eco115 signoff_step signoff/alrescha_eco115.toml build/ci/early_eco115 --early build/flow/place.odb
 step early-eco120 signoff_step signoff/alrescha_eco120.toml build/ci/early_eco120 --early build/flow/place.odb
 step test-frozen-cells tests/check_frozen_cells_bad.sh build/flow/place.odb
+step test-judge-rounds tests/judge_rounds_bad.sh
 step floorplan make check-floorplan
 step test-floorplan make test-check-floorplan
 step scan scripts/check_scan_shift.sh build/flow/place.odb

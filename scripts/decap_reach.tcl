@@ -52,6 +52,11 @@ foreach lib [dict get $corner_libs slow] {
 }
 read_db $::env(REACH_DB)
 set ::clock_tree_built 1
+# The level's functional SDC (REACH_SDC, default the base's), whose period sets the flops' power
+if {[info exists ::env(REACH_SDC)]} {
+    set func_sdc $::env(REACH_SDC)
+}
+puts "decap_reach: constraints [file tail $func_sdc]"
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

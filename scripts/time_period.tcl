@@ -42,7 +42,10 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $::env(TIME_DATABASE)
 set ::clock_tree_built 1
-# The functional SDC takes the pixel period from PIX_PERIOD_NS when it is set.
+# The functional SDC is the level's own (TIME_FUNC_SDC, default the base's), which carries its period
+if {[info exists ::env(TIME_FUNC_SDC)]} {
+    set func_sdc $::env(TIME_FUNC_SDC)
+}
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]
 read_spef $::env(TIME_SPEF)
@@ -81,8 +84,9 @@ proc class_of {from to} {
 }
 
 set out [open $::env(TIME_REPORT) w]
-set period [expr {$mode eq "func" && [info exists ::env(PIX_PERIOD_NS)] ? $::env(PIX_PERIOD_NS) : "sdc"}]
+set period [get_property [get_clocks clk_pix] period]
 puts $out "time_period: [file tail $::env(TIME_DATABASE)], corner $corner, mode $mode, clk_pix period $period"
+puts $out "constraints: [dict get [list func $func_sdc shift $shift_sdc] $mode]"
 puts $out "parasitics: $::env(TIME_SPEF)"
 
 foreach check {setup hold} {

@@ -1,16 +1,11 @@
 # Alrescha-HDR functional mode at 115 MHz
 
-# Read the base constraints with the 115 MHz pixel period
-# The base file takes its period from PIX_PERIOD_NS, so it is set only while that file is read and removed
-# afterwards. A value already in the environment is left in place and overrides this one, as it does for the base.
-set eco115_base_sdc [file join [file dirname [file normalize [info script]]] alrescha_func.sdc]
-if {[info exists ::env(PIX_PERIOD_NS)]} {
-    source $eco115_base_sdc
-} else {
-    set ::env(PIX_PERIOD_NS) 8.6957
-    try {
-        source $eco115_base_sdc
-    } finally {
-        unset ::env(PIX_PERIOD_NS)
-    }
+# The base constraints with the 115 MHz pixel period, 8.6957 ns
+# The base file takes the period from alr_pix_period_ns, which is set only while that file is read. The base file
+# stops on a PIX_PERIOD_NS in the environment, so nothing there can retime this level.
+set ::alr_pix_period_ns 8.6957
+try {
+    source [file join [file dirname [file normalize [info script]]] alrescha_func.sdc]
+} finally {
+    unset ::alr_pix_period_ns
 }

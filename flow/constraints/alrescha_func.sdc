@@ -2,10 +2,16 @@
 
 source /opt/signoff/sdc.tcl
 
-# The timing ECO reruns this file with PIX_PERIOD_NS = 8.6957 (115 MHz).
-set pix_period 9.0909
+# Pixel period: 9.0909 ns (110 MHz), the base level's. The 115 and 120 MHz levels' own SDCs set alr_pix_period_ns to
+# their period, as a number, while they read this file. The period is never taken from the environment: a
+# PIX_PERIOD_NS there stops the read, so that a stray value cannot retime a level.
 if {[info exists ::env(PIX_PERIOD_NS)]} {
-    set pix_period $::env(PIX_PERIOD_NS)
+    error "alrescha_func.sdc: PIX_PERIOD_NS=$::env(PIX_PERIOD_NS) is set in the environment, and a level's period is\
+           its own SDC's: unset it, or read the SDC of the level that has that period"
+}
+set pix_period 9.0909
+if {[info exists ::alr_pix_period_ns]} {
+    set pix_period $::alr_pix_period_ns
 }
 set reg_period 41.666
 

@@ -36,8 +36,7 @@ foreach register [all_registers -cells] {
 puts "place_report: [llength $loop_regs] registers under u_mismatch"
 report_checks -corner slow -path_delay max -to $loop_regs -digits 3 > $report_dir/mismatch_110.rpt
 puts "place_report: mismatch loop worst setup slack at 9.0909 ns [format %.3f [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $loop_regs -sort_by_slack] 0] slack]] ns"
-set ::env(PIX_PERIOD_NS) 8.6957
-read_sdc $func_sdc
+read_sdc $flow_root/flow/constraints/alrescha_eco115_func.sdc
 report_checks -corner slow -path_delay max -to $loop_regs -digits 3 > $report_dir/mismatch_115.rpt
 puts "place_report: mismatch loop worst setup slack at 8.6957 ns [format %.3f [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $loop_regs -sort_by_slack] 0] slack]] ns"
 
