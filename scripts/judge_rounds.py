@@ -15,6 +15,7 @@ judged) or when a round is not proved equivalent to the synthesized netlist.
 import argparse
 import json
 import os
+import re
 import sys
 
 SLOW = "slow_1p08V_125C"
@@ -110,6 +111,19 @@ def judge(round_name, run_dir, need_status):
             problems.append(f"no endpoint slack in {tsv}")
         row["tns"] = tns
         row["failing"] = failing
+        # signoff's setup item states the misses itself when there are any; the sums must agree with it
+        setup = next((item for item in checks.get("slack", {}).get("items", [])
+                      if item.get("name") == f"setup/func/{SLOW}"), None)
+        if setup is None:
+            problems.append(f"no item slack:setup/func/{SLOW} in the report")
+        else:
+            match = re.search(r"(\d+) of (\d+) endpoints miss, by ([0-9.]+) ns in all", setup.get("text", ""))
+            if match:
+                if int(match.group(1)) != failing or abs(float(match.group(3)) + tns) > 0.002:
+                    problems.append(f"the endpoint slacks give {failing} failing, TNS {tns:.3f} ns, but signoff's "
+                                    f"setup item says: {match.group(0)}")
+            elif failing:
+                problems.append(f"{failing} failing endpoints in {tsv}, but signoff's setup item names no miss")
     return row, problems
 
 

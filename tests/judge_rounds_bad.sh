@@ -28,7 +28,7 @@ report = {
         "equiv": {"status": "pass", "seconds": 1, "items": items(["ports", "outputs", "registers", "clocks", "resets", "macros"]),
                   "figures": {}, "notes": []},
         "slack": {"status": "fail", "seconds": 1, "items": [{"name": "setup/func/slow_1p08V_125C", "status": "fail",
-                  "text": "-0.2 ns (at least 0)"}], "figures": {}, "notes": []},
+                  "text": "-0.2 ns (at least 0), a/Q to b/D; 2 of 3 endpoints miss, by 0.3 ns in all"}], "figures": {}, "notes": []},
         "drc": {"status": "pass", "seconds": 1, "items": items(["violations"]), "figures": {}, "notes": []},
     },
     "inputs": {},
@@ -47,6 +47,8 @@ elif edit == "not_run":
     report["not_run"] = ["lvs"]
 elif edit == "partial":
     report["verdict"] = "PARTIAL"
+elif edit == "count_differs":
+    report["checks"]["slack"]["items"][0]["text"] = "-0.2 ns (at least 0), a/Q to b/D; 3 of 3 endpoints miss, by 0.3 ns in all"
 elif edit == "figure_missing":
     del report["figures"]["eco_touched_cells_pct"]
 if edit != "no_report":
@@ -95,6 +97,8 @@ make_run partial partial 0
 expect partial fail "verdict PARTIAL: not a whole sign-off" round4=$work/partial
 make_run figure_missing figure_missing 1
 expect figure_missing fail "figure eco_touched_cells_pct missing from the report" round4=$work/figure_missing
+make_run count_differs count_differs 1
+expect count_differs fail "but signoff's setup item says: 3 of 3 endpoints miss" round4=$work/count_differs
 make_run no_report no_report 1
 expect no_report fail "no report $work/no_report/report.json" round4=$work/no_report
 make_run no_slacks no_slacks 1
