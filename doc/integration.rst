@@ -279,7 +279,8 @@ The lengths are from the routed base revision of revision B (run power-2), the s
 flops are on no chain. In revision B the flop of the SPD clip flag (``u_regs.spd_clipped``) is an ordinary scan
 flop, which the flow puts in a `clk_pix` chain like any other, and the gated flops shift through their gates'
 test enable, so take your tester patterns from the views of the revision that your die takes.
-``make check-scan`` traces the chains of a layout and prints each chain's length, domain and whether it inverts.
+``make check-scan`` traces the chains of a layout and prints each chain's length, domain and whether it inverts. It
+works in ``build/scan_check/LEVEL`` (``SCAN_LEVEL=base``, ``eco115`` or ``eco120``), so the levels' checks keep apart.
 Timing budgets of the scan ports are in the Alrescha-HDR Specification, section Timing budget.
 
 Views
@@ -388,7 +389,8 @@ Timing ECO rounds
 The 115 MHz revision is built by three rounds (``eco/round1.tcl`` to ``eco/round3.tcl``) on the base's routed
 database. Each round starts from the previous one, and the cell counts are against the base. The start figure is
 the round's own timing, for round 1 on `signoff`'s parasitics of the base and for rounds 2 and 3 on their own
-extraction of the previous round. Only the last round is signed off by `signoff` (run power-3).
+extraction of the previous round. Every round is signed off by `signoff` at the 115 MHz level: round 3 as the
+level (run power-3), rounds 1 and 2 as its variants (run rounds-1, table in ``runs/index.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +417,21 @@ extraction of the previous round. Only the last round is signed off by `signoff`
      - 4, 0, 0
 
 The 120 MHz revision is built by rounds 4 to 13 (``eco/round4.tcl`` to ``eco/round13.tcl``) on the 115 MHz
-revision's last round, each on its own extraction of the previous layout. Their table is in the README, section ECO
-rounds to 120 MHz, and runs eco120-1 to eco120-4 record them.
+revision's last round, each on its own extraction of the previous layout. Runs eco120-1 to eco120-4 record them.
+Every round is signed off by `signoff` at the 120 MHz level, round 13 as the level and rounds 4 to 12 as its variants
+(run rounds-1); the table is in the README, section ECO rounds.
+
+An ECO level's configuration takes the round as a variable: ``round`` (default ``final``, the level's last round)
+names the folder under ``build/eco`` or ``build/eco120``, and ``variant`` (default empty) is added to the level's name,
+so that the defaults give the released level and its record. ``make signoff-rounds`` runs the earlier rounds as::
+
+   signoff run signoff/alrescha_eco120.toml -D round=round4 -D variant=-round4 -j 5 \
+       --out build/signoff/rounds/alrescha_eco120-round4
+
+three side by side, and ``scripts/judge_rounds.py`` writes the round tables (``build/signoff/rounds/eco115.tsv`` and
+``eco120.tsv``) from the reports. It fails when a round is not proved equivalent to the synthesized netlist or when a
+run did not complete (no report, an exit other than pass or fail, a time-out, a check not run or not judged). Setup
+at the level's clock before the last round is the round's figure, not a failure of the target.
 
 Verification
 ------------
@@ -467,6 +482,15 @@ spare list among them, in ``build/views/base``, ``build/views/eco115`` and ``bui
    * - ``time-120``, ``eco120-table``
      - the 115 MHz revision timed at 120 MHz on its sign-off's parasitics, and each 120 MHz round's layout timed on
        the next round's extraction (the last on sign-off's) with its cells changed against the base
+   * - ``signoff-rounds``, ``round-tables``
+     - `signoff` on every ECO round before a level's last (rounds 1 and 2 at ``alrescha_eco115``, 4 to 12 at
+       ``alrescha_eco120``), three runs side by side at five cores each, and the round tables from the reports
+   * - ``pictures``
+     - copies the layout pictures of the base and of each ECO level's last round from ``build/`` into ``runs/``;
+       a build itself writes only under ``build/``
+   * - ``check-sdc-period``
+     - each level's functional SDC gives its own pixel period, and stops with an error when ``PIX_PERIOD_NS`` is set
+       in the environment; ``make signoff`` also holds each level's hand-off SDC to its period
    * - ``feed-points``
      - the IR-drop feed points of the assumed die straps, into ``signoff/alrescha_feed.toml``
    * - ``check-floorplan``, ``check-constraints``, ``check-clock``, ``check-scan``, ``check-clock-gate``,
@@ -481,7 +505,7 @@ spare list among them, in ``build/views/base``, ``build/views/eco115`` and ``bui
      - each register's load fraction and each clock gate's enabled fraction on the workload's video window
    * - ``signoff``
      - every level from a clean checkout to GDS and views, then ``signoff run`` in full and the project's own checks
-       at each level
+       at each level, then ``signoff-rounds``
 
 Other configurations and scripts are run by hand:
 
@@ -494,17 +518,18 @@ Other configurations and scripts are run by hand:
 - ``scripts/heavy_edge.sh`` gives the decap that the heaviest video edge needs. ``make signoff`` runs it at each
   level.
 - ``scripts/decap_reach.tcl`` gives the grid resistance from the decap to the flops against the window that
-  ``REACH_WINDOW_NS`` gives (runs decap-reach-1 and decap-reach-2), with a solver (``scripts/decap_reach.py``) that
+  ``REACH_WINDOW_NS`` gives, on the level's SDC that ``REACH_SDC`` names (runs decap-reach-1 to decap-reach-3), with a solver (``scripts/decap_reach.py``) that
   needs only the Python standard library.
 
 The test command ``make ci`` (also called by ``.ci/run``) first runs `signoff` on the function with the locked and
 the extra bench (``signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants``). It then runs the
 clock-gate check on every gate, the register activity measurement, the full-size frame without an end of frame,
 synthesis and the flow through placement, the constraint check of the placed design, and ``signoff run --early`` on
-the placed database at the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
+the placed database at the three levels, and the SDC period check of the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
 check and the four-state reset check follow. Each project check runs together with a test that shows it failing on a
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
-checks need a routed database, so they run in ``make signoff`` and not in CI. CI ends with a line
+checks need a routed database, so they run in ``make signoff`` and not in CI. The round gate
+(``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line
 ``N passed, M failed``. Run release-5 gives the count on a clean clone of commit 2341fe6.
 
 Rebuilding a release
