@@ -345,6 +345,24 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules; extra rules in drc-extra-4)
      - DEFs equal to runs power-2, power-3 and eco120-1 to eco120-4
+   * - rounds-1, revision B
+     - 168b130, working build (release 2.1 layouts)
+     - `signoff` on ECO rounds 1-2 (115 MHz) and 4-12 (120 MHz)
+     - +0.045, +0.059; -0.233 to +0.044 ns
+     - 0; -10.911 to 0 ns
+     - +0.076 ns (fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - all equivalent; rounds 5-12 fail one macro pin's load, rounds 4-11 setup
+   * - decap-reach-3, revision B
+     - 1b413ff, release 2.1 layouts
+     - decap reach at 115 and 120 MHz
+     -
+     -
+     -
+     -
+     -
+     - 1.128 and 1.131 ns against the 1.33 ns window, no shortfall
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
@@ -352,92 +370,148 @@ check, from CI at commit ec7db18.
 Timing ECO rounds
 -----------------
 
-Release 2.1 (runs timing-120-1 and eco120-1 to eco120-4): rounds 4 to 13 take the 115 MHz grade (round 3, whose
-layout times -0.233 ns, TNS -11.995 ns and 104 failing endpoints at 120 MHz) on to 120 MHz. Each round's figures are
-its layout on the next round's extraction, the last on `signoff`'s (``make eco120-table``), at the slow corner for
-setup and the fast corner for hold. Cells added, resized and moved are the round's own count, the total from the base
-the project's ``scripts/eco_changes.tcl`` against revision B's base, which also takes antenna diodes and counts a
-resized and moved cell twice (`signoff` counts 523 cells, 1.36%, after round 13).
+Revision B (runs power-3, timing-120-1, eco120-1 to eco120-4 and rounds-1): every round is signed off by `signoff` at
+its level, rounds 1 and 2 at ``alrescha_eco115`` and 4 to 12 at ``alrescha_eco120`` as variants of the level
+(run rounds-1), the last round of each as the level itself, and every round is proved equivalent to the synthesized
+netlist. The figures are `signoff`'s at the level's clock: setup at the slow corner, functional hold at the fast
+corner, ``eco_touched_cells_pct`` and the cells changed against revision B's base. "Macro pin load" is
+``u_calib.u_ram1.u_macro/A_DOUT[49]`` at 65.26 fF against 64 fF, from round 5's new read wires beside it, which
+round 13 fixed.
+
+115 MHz: the project's own estimate at each round's end differed from `signoff`, as the last column gives; the next
+round's start, on its own extraction, equalled `signoff`.
 
 .. list-table::
    :header-rows: 1
 
    * - Round
      - Change
+     - `signoff`
      - Setup WNS, TNS
      - Failing endpoints
      - Hold WNS, fast
-     - Added, resized, moved (removed)
-     - Touched from the base
+     - Touched from the base: added, resized, moved, removed
+     - Own estimate where it differs
+   * - 1
+     - sizing on `signoff`'s parasitics of the base
+     - PASS
+     - +0.045 ns, 0
+     - 0
+     - +0.085 ns
+     - 0.15%: 0, 33, 24, 0
+     - +0.069 ns at the round's end
+   * - 2
+     - sizing on round 1 extracted
+     - PASS
+     - +0.059 ns, 0
+     - 0
+     - +0.085 ns
+     - 0.16%: 0, 36, 27, 0
+     - +0.063 ns at the round's end
+   * - 3
+     - a buf_4 at each driver with an edge over 0.35 ns near failing paths, then sizing
+     - PASS (power-3)
+     - +0.118 ns, 0
+     - 0
+     - +0.085 ns
+     - 0.17%: 4, 36, 27, 0
+     -
+
+120 MHz: the round 3 layout times -0.233 ns, TNS -11.995 ns and 104 failing endpoints at 120 MHz (run timing-120-1).
+The project's timing of each round's layout on the next round's extraction (``make eco120-table``) gave the same
+setup and hold as `signoff` at every round. Its own count of touched cells (``scripts/eco_changes.tcl``) takes antenna
+diodes and counts a resized and moved cell twice, and is given beside `signoff`'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - `signoff`
+     - Setup WNS, TNS
+     - Failing endpoints
+     - Hold WNS, fast
+     - Touched from the base: added, resized, moved, removed
+     - Own count of touched cells
    * - 4
      - sg13g2_buf_4 at 43 drivers with edges over 0.3 ns
+     - FAIL: setup
      - -0.233, -10.911 ns
      - 93
      - +0.085 ns
-     - 43, 0, 0
+     - 0.29%: 47, 36, 27, 0
      - 112 (0.29%)
    * - 5
      - one sg13g2_buf_16 at the pin for each of 54 calibration read chains
+     - FAIL: setup, macro pin load
      - -0.221, -4.852 ns
      - 50
      - +0.076 ns
-     - 0, 54, 296 (48)
+     - 0.87%: 47, 61, 228, 48
      - 421 (1.09%)
    * - 6
      - sizing
+     - FAIL: setup, macro pin load
      - -0.256, -1.266 ns
      - 14
      - +0.084 ns
-     - 0, 64, 47
+     - 1.16%: 47, 125, 275, 48
      - 532 (1.38%)
    * - 7
      - sg13g2_buf_4 at 4 drivers with edges over 0.3 ns
+     - FAIL: setup, macro pin load
      - -0.095, -0.543 ns
      - 12
      - +0.076 ns
-     - 4, 0, 0
+     - 1.17%: 51, 125, 275, 48
      - 536 (1.39%)
    * - 8
      - sizing
+     - FAIL: setup, macro pin load
      - -0.076, -0.329 ns
      - 7
      - +0.084 ns
-     - 0, 6, 6
+     - 1.20%: 51, 131, 281, 48
      - 548 (1.42%)
    * - 9
      - one buffer pair in series merged
+     - FAIL: setup, macro pin load
      - -0.066, -0.262 ns
      - 7
      - +0.076 ns
-     - 0, 1, 1 (1)
+     - 1.21%: 51, 131, 282, 49
      - 549 (1.43%)
    * - 10
      - sizes tried one at a time, kept where TNS falls
+     - FAIL: setup, macro pin load
      - -0.044, -0.112 ns
      - 5
      - +0.084 ns
-     - 0, 9, 6
+     - 1.24%: 51, 139, 287, 49
      - 562 (1.46%)
    * - 11
      - the same
+     - FAIL: setup, macro pin load
      - -0.019, -0.019 ns
      - 2
      - +0.078 ns
-     - 0, 7, 6
+     - 1.27%: 51, 146, 293, 49
      - 575 (1.49%)
    * - 12
      - the same, against 60 ps more setup uncertainty
-     - +0.044, 0 ns
+     - FAIL: macro pin load
+     - +0.044 ns, 0
      - 0
      - +0.084 ns
-     - 0, 20, 13
+     - 1.35%: 51, 164, 304, 49
      - 604 (1.57%)
    * - 13
      - the buffer of a macro read pin over its load limit moved to the pin
-     - +0.044 ns, 0 (`signoff`)
+     - PASS (eco120-4)
+     - +0.044 ns, 0
      - 0
-     - +0.078 ns (`signoff`)
-     - 0, 0, 4
+     - +0.078 ns
+     - 1.36%: 51, 164, 308, 49
      - 608 (1.58%)
 
 Release 1.1 (run eco-2): each round starts from the previous one, counts are against the base's 39,848 functional

@@ -42,26 +42,30 @@ the flat timing. SRAM figures rest on the kit's Liberty views of the macro.
 The RTL of revision B was frozen at commit aa49185. The power and verification behind these figures are described in
 the Alrescha-HDR Integration Notes.
 
-## ECO rounds to 120 MHz
+## ECO rounds
 
-Rounds 4 to 13 start from the 115 MHz level's round 3, which times -0.233 ns, TNS -11.99 ns with 104 failing
-endpoints at 120 MHz (run timing-120-1). Each round's end is its layout on the next round's extraction, the last on
-`signoff`'s. Cells are added, resized, moved in the round. The total from the base is the project's count
-(`make eco120-table`), which takes antenna diodes and counts a resized and moved cell twice.
+Every round is signed off by `signoff` at its level and proved equivalent to the synthesized netlist
+(`make signoff-rounds`, run rounds-1). At 115 MHz rounds 1 and 2 pass at +0.045 and +0.059 ns (runs/index.rst). At
+120 MHz rounds 4 to 13 start from round 3, which times -0.233 ns, TNS -11.99 ns with 104 failing endpoints (run
+timing-120-1). The figures are `signoff`'s: setup at the slow corner, hold at the fast one, cells touched from the
+base (added, resized, moved, removed). The project's own timing of each round gave the same figures; its own count of
+touched cells, which takes antenna diodes, is the last column.
 
-| Round | Change | WNS, TNS (ns) | Failing | Hold, fast | In the round | From the base |
-|---|---|---|---|---|---|---|
-| 4 | buffers at 43 slow drivers | -0.233, -10.91 | 93 | +0.085 | 43, 0, 0 | 112 (0.29%) |
-| 5 | one buf_16 for each calibration read chain | -0.221, -4.85 | 50 | +0.076 | 0, 54, 296, 48 removed | 421 (1.09%) |
-| 6 | sizing | -0.256, -1.27 | 14 | +0.084 | 0, 64, 47 | 532 (1.38%) |
-| 7 | buffers at 4 slow drivers | -0.095, -0.54 | 12 | +0.076 | 4, 0, 0 | 536 (1.39%) |
-| 8 | sizing | -0.076, -0.33 | 7 | +0.084 | 0, 6, 6 | 548 (1.42%) |
-| 9 | a buffer pair merged | -0.066, -0.26 | 7 | +0.076 | 0, 1, 1, 1 removed | 549 (1.43%) |
-| 10, 11 | sizes tried one at a time | -0.044, -0.11; -0.019, -0.02 | 5; 2 | +0.084; +0.078 | 0, 9, 6; 0, 7, 6 | 575 (1.49%) |
-| 12 | the same against 60 ps more uncertainty | +0.044, 0 | 0 | +0.084 | 0, 20, 13 | 604 (1.57%) |
-| 13 | a buffer moved to an overloaded macro pin | +0.044, 0 | 0 | +0.078 | 0, 0, 4 | 608 (1.58%); `signoff` 1.36% |
+| Round | Change | `signoff` | WNS, TNS (ns) | Failing | Hold | Touched | Own count |
+|---|---|---|---|---|---|---|---|
+| 4 | buffers at 43 slow drivers | FAIL: setup | -0.233, -10.91 | 93 | +0.085 | 0.29% (47, 36, 27, 0) | 112 |
+| 5 | a buf_16 per calibration read chain | FAIL: setup, pin | -0.221, -4.85 | 50 | +0.076 | 0.87% (47, 61, 228, 48) | 421 |
+| 6 | sizing | FAIL: setup, pin | -0.256, -1.27 | 14 | +0.084 | 1.16% (47, 125, 275, 48) | 532 |
+| 7 | buffers at 4 slow drivers | FAIL: setup, pin | -0.095, -0.54 | 12 | +0.076 | 1.17% (51, 125, 275, 48) | 536 |
+| 8 | sizing | FAIL: setup, pin | -0.076, -0.33 | 7 | +0.084 | 1.20% (51, 131, 281, 48) | 548 |
+| 9 | a buffer pair merged | FAIL: setup, pin | -0.066, -0.26 | 7 | +0.076 | 1.21% (51, 131, 282, 49) | 549 |
+| 10 | sizes tried one at a time | FAIL: setup, pin | -0.044, -0.11 | 5 | +0.084 | 1.24% (51, 139, 287, 49) | 562 |
+| 11 | the same | FAIL: setup, pin | -0.019, -0.02 | 2 | +0.078 | 1.27% (51, 146, 293, 49) | 575 |
+| 12 | the same, 60 ps more uncertainty | FAIL: pin | +0.044, 0 | 0 | +0.084 | 1.35% (51, 164, 304, 49) | 604 |
+| 13 | buffer moved to the overloaded pin | PASS | +0.044, 0 | 0 | +0.078 | 1.36% (51, 164, 308, 49) | 608 |
 
-Runs eco120-1 to eco120-3 record the three attempts and what failed on the way.
+"Pin": from round 5, `u_ram1`'s new read wires load the macro pin `A_DOUT[49]` to 65.26 fF against 64 fF. Runs
+eco120-1 to eco120-4 record the rounds.
 
 ## Build, test and sign-off
 
@@ -70,9 +74,10 @@ Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and ngspice for `make dec
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs a level off. The project's own checks
 cover the targets that `signoff` does not measure (clock tree, floorplan and decap, heavy-edge decap, scan shift,
-clock gates, frozen cells, macro reset, four-state reset). `make signoff` builds every level from a clean checkout to
-GDS and views and runs `signoff` in full and the own checks at each level. With `RECORD=--record` it also writes
-`signoff`'s figures to `runs/signoff.csv`, which every later run is checked against.
+clock gates, frozen cells, SDC period, macro reset, four-state reset). `make signoff` builds every level from a clean
+checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
+ECO round. With `RECORD=--record` it also writes `signoff`'s figures to `runs/signoff.csv`, which every later run is
+checked against. A build writes only under `build/`; `make pictures` copies the layout pictures into `runs/`.
 
 The test command, which `.ci/run` also calls, ends with a line `N passed, M failed`:
 
@@ -100,23 +105,19 @@ revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, 
 
 ## Open items
 
-- Mutants 102 and 108 (reset values) survive within the bars. They show only after a pixel reset under 125 ns.
-- 14 of 66 probed clock-gate faults escape both benches. They hold gates open and change power only.
-- The tree builder balances on estimates that differ from the routed tree. `make check-clock` gives routed figures.
-- By the heavy-edge method revision A (releases 1.0 to 1.2) would need 1.349 nF against its 1.061 nF.
-- The power figure leaves out glitch power and rests on the bench's one workload.
-- The IR drop assumes the die's straps (150 um per net). The die's own drop from its pads adds to it.
-- The density rules fail on the unfilled block, whose fill is the die's. IHP's extra rules pass at all three levels
-  (run drc-extra-4).
-- The decap's capacitance is a typical-corner estimate without layout parasitics. The decap reach on revision B
-  (run decap-reach-2) passes against its 1.33 ns window with 0.195 ns to spare, and would miss revision A's 1.11 ns.
-- At 120 MHz sizing estimates came out up to 0.28 ns off after routing, and `repair_timing`'s buffer moves crash
-  on this layout (runs eco120-1 to eco120-3). The margin is +0.044 ns.
+- Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
+- 14 of 66 probed clock-gate faults escape both benches; they hold gates open and change power only.
+- The tree builder balances on estimates; `make check-clock` gives the routed figures, with late-derated arrivals
+  at both ends of the skew and the spare flops among the sinks.
+- Power leaves out glitch power and rests on the bench's one workload. IR drop assumes the die's straps.
+- Density rules fail on the unfilled block (the die fills it). IHP's extra rules pass at all levels (drc-extra-4).
+- Decap capacitance is a typical-corner estimate. Its reach passes revision B's 1.33 ns window with 0.2 ns to spare
+  at all three levels (decap-reach-2, -3) and would miss revision A's 1.11 ns.
+- At 120 MHz the margin is +0.044 ns; sizing estimates came out up to 0.28 ns off after routing, and
+  `repair_timing`'s buffer moves crash on this layout (eco120-1 to -3).
+- The own checks run at each level's last round only; earlier rounds have `signoff` alone (rounds-1).
+- `make -n signoff` runs the sign-offs, since its recipes call `$(MAKE)` (rounds-1).
+- Revision A (releases 1.0 to 1.2) would need 1.349 nF of decap by the heavy-edge method, against its 1.061 nF.
 - The macro's fast Liberty view is at -55 C against the cells' -40 C.
-- Scan capture is not simulated. The shift check shows connectivity, static timing the shift timing.
-- The bench models one changed table word per frame and writes only words in the transition zone.
-- The clock check takes late-derated arrivals at both ends of the skew and counts the spare flops among the sinks.
-- Only each level's last ECO round is signed off. Earlier rounds are judged by the next round's extraction.
-- Release 2.1's passing `make signoff` was the second on its build folder. The first, on the empty folder, failed
-  only the 120 MHz record item, whose rows came in a later commit (run release-5).
+- Scan capture is not simulated. The bench models one changed table word per frame.
 - `tb/pending` is the one open-items list, as `signoff` refuses a second (`signoff/pending`).
