@@ -530,7 +530,7 @@ check and the four-state reset check follow. Each project check runs together wi
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
 checks need a routed database, so they run in ``make signoff`` and not in CI. The round gate
 (``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line
-``N passed, M failed``. Run release-5 gives the count on a clean clone of commit 2341fe6.
+``N passed, M failed``. Run release-6 gives the count on a clean clone of commit 98786cb.
 
 Rebuilding a release
 --------------------

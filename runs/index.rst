@@ -363,6 +363,15 @@ router's own markers unless the row says KLayout.
      -
      -
      - 1.128 and 1.131 ns against the 1.33 ns window, no shortfall
+   * - release-6, revision B
+     - 98786cb
+     - sign-off, every ECO round and release bars, 110, 115 and 120 MHz
+     - +0.236, +0.118, +0.044 ns
+     - 0
+     - +0.034 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - one make signoff on an empty folder; 16 DEFs equal to release-5
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -176,4 +176,5 @@ levels again on the working build with the SDCs of commit 1b413ff (where each le
 SDC): SIGNOFF PASS at ``alrescha``, ``alrescha_eco115`` and ``alrescha_eco120``, each with its record check passing
 against the committed rows. It then started ``make signoff-rounds`` and was stopped at 10:03 in its first three runs
 (rounds 1, 2 and 4), whose logs it overwrote; their figures above come from the complete runs, which
-``make round-tables`` had read at 09:33, and release 2.2's run (release-6) repeats every round.
+``make round-tables`` had read at 09:33. Release 2.2's run (release-6) repeated every round on its own clean build,
+with the same figures and every record check passing.

@@ -14,9 +14,9 @@ and Design Review.
 
 ## Targets and results
 
-The figures come from runs power-2 and power-3 (commit 9d12c40, repeated by run release-4 at 5283fc7) and eco120-4
-(commit fefa528), all three repeated by run release-5 at 2341fe6. `alrescha` is one flat level, so its own timing is
-the flat timing. SRAM figures rest on the kit's Liberty views of the macro.
+The figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated by release 2.2's run
+release-6 at commit 98786cb from an empty build folder. `alrescha` is one flat level, so its own timing is the flat
+timing. SRAM figures rest on the kit's Liberty views of the macro.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ the Alrescha-HDR Integration Notes.
 ## ECO rounds
 
 Every round is signed off by `signoff` at its level and proved equivalent to the synthesized netlist
-(`make signoff-rounds`, run rounds-1). At 115 MHz rounds 1 and 2 pass at +0.045 and +0.059 ns (runs/index.rst). At
+(`make signoff-rounds`, runs rounds-1 and release-6). At 115 MHz rounds 1 and 2 pass at +0.045 and +0.059 ns (runs/index.rst). At
 120 MHz rounds 4 to 13 start from round 3, which times -0.233 ns, TNS -11.99 ns with 104 failing endpoints (run
 timing-120-1). The figures are `signoff`'s: setup at the slow corner, hold at the fast one, cells touched from the
 base (added, resized, moved, removed). The project's own timing of each round gave the same figures; its own count of
@@ -102,6 +102,7 @@ revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, 
 | 1.2 | 981815b | metal revision 1 of both (SPD clip flag, ID 0x41480101) | release-3 |
 | 2.0 | 5283fc7 | revision B at 110 and 115 MHz (ID 0x41480002) | release-4 |
 | 2.1 | 2341fe6 | revision B at 110, 115 and 120 MHz | release-5 |
+| 2.2 | 98786cb | 2.1 with every ECO round signed off and proved equivalent | release-6 |
 
 ## Open items
 
