@@ -8,12 +8,16 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 SYNTH_RESULTS := $(SYNTH_DIR)/results/ihp-sg13g2/alrescha/base
 SYNTH_REPORTS := $(SYNTH_DIR)/reports/ihp-sg13g2/alrescha/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk
+SYNTH_CONFIG := flow/synth/config.mk
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG)
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 ALR_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
 export ALR_RTL
+# The level whose settings the flow scripts take (flow/revision_c.mk sets c)
+ALR_LEVEL := base
+export ALR_LEVEL
 SETTINGS := flow/scripts/settings.tcl
 SDC := flow/constraints/alrescha_func.sdc flow/constraints/alrescha_shift.sdc
 
@@ -27,7 +31,7 @@ all: place
 synth: $(SYNTH_DIR)/cell_count.txt
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(ALR_RTL) flow/synth/config.mk $(SDC)
+	@scripts/stamp.sh $@ $(ALR_RTL) $(SYNTH_CONFIG) $(SDC)
 
 $(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/synth.stamp
 	$(ORFS) clean_synth
@@ -135,6 +139,7 @@ include flow/eco.mk
 include flow/activity.mk
 include flow/eco120.mk
 include flow/rounds.mk
+include flow/revision_c.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
 # ECO rounds to 115 MHz on the base's routed database and on from there to 120 MHz, signoff and the own checks at

@@ -12,8 +12,12 @@ package alr_model_pkg;
   parameter longint ACC_MAX = 16777215;
   parameter longint SCALED_MAX = 1048575;
 
-  // Identity: block 0x4148, metal revision 0, version 2
+  // Identity: block 0x4148, metal revision 0, version 2 (revision C's bench defines version 3)
+`ifdef ALR_MODEL_ID_VALUE
+  parameter logic [31:0] ID_VALUE = `ALR_MODEL_ID_VALUE;
+`else
   parameter logic [31:0] ID_VALUE = 32'h4148_0002;
+`endif
 
   // PIX_FLAGS bits
   parameter int FLAG_SPD_CLIP = 0;

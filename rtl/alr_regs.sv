@@ -1,6 +1,6 @@
 // Registers and clock-domain crossing
 
-module alr_regs (
+module alr_regs #(parameter logic [31:0] BLOCK_ID = 32'h4148_0002) (
   // register domain
   input  logic        clk_reg,
   input  logic        reg_arst_n,
@@ -35,7 +35,7 @@ module alr_regs (
   input  logic        scan_en
 );
 
-  localparam logic [31:0] BLOCK_ID         = 32'h4148_0002;
+  // Reset values
   localparam logic        LOOP_ENABLE_INIT = 1'b1;
   localparam logic [11:0] KNEE_INIT        = 12'hF00;
   localparam logic [15:0] DCG_RATIO_INIT   = 16'h1000;

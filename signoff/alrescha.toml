@@ -1,6 +1,9 @@
 include = ["signoff/alrescha.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_feed.toml"]
 design = "design.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"

@@ -1,8 +1,5 @@
 # Alrescha-HDR sign-off settings shared by every configuration
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,6 +10,9 @@ design = "designs/alrescha_eco115.json"
 round = "final"
 variant = ""
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Function is frozen, so the base revision's synthesized netlist stays the reference for equivalence
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"

@@ -2,6 +2,9 @@ include = ["signoff/alrescha_eco120.limits.toml", "signoff/alrescha_common.toml"
 name = "alrescha-eco120-extra-drc"
 design = "designs/alrescha_eco120.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Function is frozen, so the base revision's synthesized netlist stays the reference for equivalence
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"

@@ -2,6 +2,9 @@ include = ["signoff/alrescha.limits.toml", "signoff/alrescha_common.toml", "sign
 name = "alrescha-extra-drc"
 design = "design.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [files]
 synth = "build/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"

@@ -51,7 +51,8 @@ set macro_master_obj [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master_obj getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_obj getHeight] / double($dbu)}]
 set east_strip [expr {$core_width - $west_gap - 2 * $macro_width - $spine_gap}]
-set main_band [expr {$core_height - 3 * $macro_height - $channel_height}]
+set macro_rows [lsort -unique [lmap entry [dict values $macro_plan] {lindex $entry 1}]]
+set main_band [expr {$core_height - [llength $macro_rows] * $macro_height - $channel_height}]
 if {$east_strip < 100.0 || $main_band < 100.0} {
     error [format "floorplan: east strip %.1f um and main band %.1f um leave no room for the register block and main band" $east_strip $main_band]
 }
@@ -76,13 +77,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 # Place the macros by the plan
-set column_x [dict create \
-    west [expr {$core_x0 + $west_gap}] \
-    east [expr {$core_x0 + $west_gap + $macro_width + $spine_gap}]]
-set row_y [dict create \
-    north [expr {$core_y1 - $macro_height}] \
-    inner [expr {$core_y1 - 2 * $macro_height - $channel_height}] \
-    south $core_y0]
+lassign [macro_places $core_x0 $core_y0 $core_x1 $core_y1 $macro_width $macro_height] column_x row_y
 foreach inst $macros {
     set name [$inst getName]
     if {![dict exists $macro_plan $name]} {
@@ -120,14 +115,8 @@ foreach inst $macros {
 
 # Keep the west gap and the spine free for the clock trunk and the buses into the channel.
 # Soft blockages let the legalizer and repair put buffers there, but global placement puts no logic there.
-set west_x1 [dict get $column_x west]
-set spine_x0 [expr {$west_x1 + $macro_width}]
-set spine_x1 [dict get $column_x east]
-set sandwich_y0 [dict get $row_y inner]
-set calib_y1 [expr {$core_y0 + $macro_height}]
-foreach {x0 x1} [list $core_x0 $west_x1 $spine_x0 $spine_x1] {
-    create_blockage -soft -region [list $x0 $sandwich_y0 $x1 $core_y1]
-    create_blockage -soft -region [list $x0 $core_y0 $x1 $calib_y1]
+foreach box [gap_blockages $column_x $row_y $core_x0 $core_y0 $core_y1 $macro_width $macro_height] {
+    create_blockage -soft -region $box
 }
 
 # Place the clock and reset pins
@@ -137,7 +126,8 @@ proc on_track {value pitch} {
 set pix_clock_y [on_track [expr {$core_y0 + 1.26}] 0.42]
 place_pin -pin_name clk_pix -layer $pin_hor_layer -pin_size {0.8 0.3} -location [list 0 $pix_clock_y] -force_to_die_boundary
 place_pin -pin_name rst_pix_n -layer $pin_hor_layer -pin_size {0.8 0.3} -location [list 0 [expr {$pix_clock_y + 2.52}]] -force_to_die_boundary
-set register_x0 [expr {$spine_x1 + $macro_width}]
+set pins [pin_plan $column_x $row_y $core_x0 $core_y0 $core_x1 $core_y1 $macro_width $macro_height]
+set register_x0 [dict get $pins register_x0]
 set register_clock_x [on_track [expr {($register_x0 + $core_x1) / 2}] 0.48]
 place_pin -pin_name clk_reg -layer $pin_ver_layer -pin_size {0.3 0.8} -location [list $register_clock_x 0] -force_to_die_boundary
 place_pin -pin_name rst_reg_n -layer $pin_ver_layer -pin_size {0.3 0.8} -location [list [expr {$register_clock_x + 2.88}] 0] -force_to_die_boundary
@@ -146,15 +136,27 @@ place_pin -pin_name rst_reg_n -layer $pin_ver_layer -pin_size {0.3 0.8} -locatio
 set pixel_pins [lmap port [get_ports pix_in_*] {get_name $port}]
 set hdr_pins [lmap port [get_ports hdr_out_*] {get_name $port}]
 set south_pins [lmap port [get_ports {reg_* scan_*}] {get_name $port}]
-set channel_y0 [expr {$sandwich_y0 + $macro_height}]
-set channel_y1 [dict get $row_y north]
-set_io_pin_constraint -pin_names $pixel_pins -region [format "left:%.2f-%.2f" $channel_y0 $channel_y1]
-set_io_pin_constraint -pin_names $hdr_pins -region [format "right:%.2f-%.2f" $calib_y1 $sandwich_y0]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" [expr {$register_x0 + 5}] [expr {$core_x1 - 5}]]
+set_io_pin_constraint -pin_names $pixel_pins -region [format "left:%.2f-%.2f" {*}[dict get $pins pixel]]
+set_io_pin_constraint -pin_names $hdr_pins -region [format "right:%.2f-%.2f" {*}[dict get $pins hdr]]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" {*}[dict get $pins south]]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
 # Report the floorplan
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: utilization %.1f%% over the core, outline %.3f to 1" [expr {100 * $utilization}] [expr {$die_width / $die_height}]]
+if {[llength $utilization_range] == 2} {
+    lassign $utilization_range low high
+    if {$utilization < $low || $utilization > $high} {
+        error [format "floorplan: utilization %.2f%% is outside %.1f%% to %.1f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+    }
+}
+if {[llength $aspect_range] == 2} {
+    lassign $aspect_range low high
+    set aspect [expr {$die_width / $die_height}]
+    if {$aspect < $low || $aspect > $high} {
+        error [format "floorplan: outline %.3f to 1 is outside %.2f to %.2f" $aspect $low $high]
+    }
+}
+puts [format "floorplan: die area %.0f um2" [expr {$die_width * $die_height}]]
 
 write_db $::env(OUT_DB)

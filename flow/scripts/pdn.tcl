@@ -14,13 +14,14 @@ add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the west gap and the spine from the macros
+# Find the west gap and the spine from the macros of the north row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y1 [[$block getCoreArea] yMax]
 set west_edges {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == $core_y1} {
         lappend west_edges [expr {[[$inst getBBox] xMin] / double($dbu)}]
     }
 }

@@ -2,6 +2,16 @@
 
 set flow_root [file normalize [file dirname [info script]]/../..]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Level: base (revision B, whose settings follow) or c (revision C, from settings_c.tcl at the end)
+set flow_level base
+if {[info exists ::env(ALR_LEVEL)]} {
+    set flow_level $::env(ALR_LEVEL)
+}
+if {$flow_level ni {base c}} {
+    error "settings: unknown level ALR_LEVEL=$flow_level"
+}
+set flow_dir $flow_root/build/flow
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Libraries by corner
@@ -20,6 +30,9 @@ set shift_sdc $flow_root/flow/constraints/alrescha_shift.sdc
 # The core of revision A, sized for 53% utilization of its netlist, stays: revision B keeps the outline, pins and
 # macros, and its smaller netlist starts at about 52%.
 set core_size {2007.84 1254.96}
+# Ranges that the floorplan must meet, none for the kept outline
+set utilization_range {}
+set aspect_range {}
 set die_margin_y 11.34
 set die_margin_x 18.24
 set west_gap 50.0
@@ -100,8 +113,9 @@ proc remove_fill {} {
 # The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, where its load tables end at 0.064 pF,
 # and the resizer stops on it. The flow reads a run-time copy with the limit at the tables' end.
 proc read_corners {} {
-    global corner_libs flow_root
-    set copy_dir $flow_root/build/flow/lib
+    global corner_libs
+    global flow_dir
+    set copy_dir $flow_dir/lib
     file mkdir $copy_dir
     define_corners {*}[dict keys $corner_libs]
     dict for {corner libs} $corner_libs {
@@ -118,6 +132,47 @@ proc read_corners {} {
             read_liberty -corner $corner $lib
         }
     }
+}
+
+# Places of the macro plan's columns and rows
+# Columns: west after the west gap, east after the spine. Rows: north at the core's top, inner one channel below
+# it, south at the core's bottom.
+proc macro_places {core_x0 core_y0 core_x1 core_y1 macro_width macro_height} {
+    global west_gap spine_gap channel_height
+    set column_x [dict create \
+        west [expr {$core_x0 + $west_gap}] \
+        east [expr {$core_x0 + $west_gap + $macro_width + $spine_gap}]]
+    set row_y [dict create \
+        north [expr {$core_y1 - $macro_height}] \
+        inner [expr {$core_y1 - 2 * $macro_height - $channel_height}] \
+        south $core_y0]
+    return [list $column_x $row_y]
+}
+
+# Soft blockages that keep global placement out of the west gap and the spine beside each macro row
+proc gap_blockages {column_x row_y core_x0 core_y0 core_y1 macro_width macro_height} {
+    set west_x1 [dict get $column_x west]
+    set spine_x0 [expr {$west_x1 + $macro_width}]
+    set spine_x1 [dict get $column_x east]
+    set sandwich_y0 [dict get $row_y inner]
+    set calib_y1 [expr {$core_y0 + $macro_height}]
+    set boxes {}
+    foreach {x0 x1} [list $core_x0 $west_x1 $spine_x0 $spine_x1] {
+        lappend boxes [list $x0 $sandwich_y0 $x1 $core_y1] [list $x0 $core_y0 $x1 $calib_y1]
+    }
+    return $boxes
+}
+
+# Pin plan: the register block's west edge, and the ranges of the pixel, HDR and south pins
+proc pin_plan {column_x row_y core_x0 core_y0 core_x1 core_y1 macro_width macro_height} {
+    set register_x0 [expr {[dict get $column_x east] + $macro_width}]
+    set channel_y0 [expr {[dict get $row_y inner] + $macro_height}]
+    set channel_y1 [dict get $row_y north]
+    set calib_y1 [expr {$core_y0 + $macro_height}]
+    return [dict create register_x0 $register_x0 \
+        pixel [list $channel_y0 $channel_y1] \
+        hdr [list $calib_y1 [dict get $row_y inner]] \
+        south [list [expr {$register_x0 + 5}] [expr {$core_x1 - 5}]]]
 }
 
 # Regions of the floorplan, from the macros' places: main band, channel and register block
@@ -153,4 +208,9 @@ proc region_of {regions x y} {
         }
     }
     return main_band
+}
+
+# Revision C's settings replace those above
+if {$flow_level eq "c"} {
+    source [file join [file dirname [info script]] settings_c.tcl]
 }
