@@ -11,6 +11,7 @@ SYNTH_REPORTS := $(SYNTH_DIR)/reports/ihp-sg13g2/alrescha/base
 SYNTH_CONFIG := flow/synth/config.mk
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG)
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MACRO_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 ALR_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
@@ -69,7 +70,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp | $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/read_capture.tcl
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/pdn.odb
 	IN_DB=$(FLOW_DIR)/pdn.odb OUT_DB=$@ $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
@@ -78,7 +79,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/pdn.odb
 place-report: $(FLOW_DIR)/place.odb
 	IN_DB=$(FLOW_DIR)/place.odb REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/place_report.tcl 2>&1 | tee $(FLOW_DIR)/place_report.log
 	klayout -zz -r scripts/layout_picture.py -rd DEF=$(FLOW_DIR)/reports/place.def -rd OUT=$(FLOW_DIR)/reports/placed.png \
-	    -rd LEFS=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	    -rd LEFS=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/$(MACRO_NAME).lef
 
 # Floorplan and scan targets
 # The decap goes in at routing, so it is checked only when ROUTED_DB names a routed database.

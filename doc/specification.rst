@@ -716,3 +716,93 @@ Size
 The number of interpolation directions, N_DIR, sets the number of scores and missing-plane values and nothing
 else. It is set after the first synthesis to the value from 2 to 6 whose cell count, buffers and ties aside, is
 nearest 30,000. The counts are in the run records.
+
+Revision C
+----------
+
+Revision C is a derivative of the block for a lower-cost logic die. It holds the line store and the calibration tables
+in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um each, 0.792 mm2) instead of six 512x64 macros
+(0.901 mm2). Function, ports, register map, clocks, modes, scan plan and clock gating are revision B's, the targets
+are those of revision B at 115 MHz, and revision B stays as released beside it. The level is `alrescha_c`. Its top
+module in ``rtl/revision_c/alrescha.sv`` is also named `alrescha`, because the block's testbench instantiates the
+design under that name and the sign-off requires the design to stand as the testbench's `dut`. It takes revision B's
+units, with `alr_line_store_c` and `alr_calib_c` in place of the line store and the calibration, and the wrapper
+`alr_sram_1024x64` ties off the BIST port and A_DLY as `alr_sram_512x64` does.
+
+ID reads 0x41480003 (block 0x4148, metal revision 0, version 3). `alr_regs` takes the value as its parameter BLOCK_ID,
+whose default is revision B's 0x41480002, and the top of revision C sets it. The pixel stream is revision B's cycle
+for cycle, so output pixel (r, c) leaves exactly 20 cycles after input pixel (r + 2, c + 2). At the register port you
+see one difference: a table access can wait up to two `clk_pix` cycles for the pipeline instead of one (see the
+Interface, sections Register port and Calibration table).
+
+Line store
+~~~~~~~~~~
+
+`u_line_store.u_ram0` holds ring lines 0 and 1, and `u_line_store.u_ram1` ring lines 2 and 3. Address bit 9 is the
+ring line's low bit and bits 8 to 0 are the word. In every group of four columns each macro reads its even line's word
+one cycle before its odd line's word, and the previous group's word of the oldest line is written two cycles after the
+odd read. One cycle stays free. The odd read falls in the cycle in which revision B read all four macros.
+
+The even-line word is captured one cycle before the odd-line word. The next group's even read replaces it while the
+group's last column still needs it, so it is copied into a second register (``first_copy``) when the odd word is
+captured, and the window reads the copy. This costs 128 flops more than revision B, and the window gets the same
+column in the same cycle as in revision B. The capture gate of revision B becomes two, `u_clock_gate_first` for the
+even words (128 flops) and `u_clock_gate_second` for the odd words and the copy (256 flops). The assertion that no
+macro gets two accesses in one cycle stays.
+
+Calibration
+~~~~~~~~~~~
+
+`u_calib.u_ram0` holds both tables, interleaved by column pair. Word w holds the ratios of columns 2w and 2w + 1, even
+rows in bits 31 to 0 and odd rows in bits 63 to 32, and 960 of the 1024 words are used. The host map does not change.
+tab_addr[9:0] is the macro address, and tab_addr[10] selects the half through the write mask and for the read data.
+
+The pipeline reads word 2k and word 2k + 1 in the first two cycles of each group (lead columns 4k and 4k + 1). Each is
+captured in a 64-bit register of its own that loads only after its own read (`u_calib.g_table[0..1].u_clock_gate`),
+and each serves two columns only, so both hold their word for as long as it is used. That takes as many capture flops
+as revision B (128). A host access takes one of the two other cycles of the group, so it can wait up to two `clk_pix`
+cycles. The host read keeps its own capture register, which now takes the macro's 64 bits without a multiplexer, so
+revision B's slowest path (see Calibration read) does not exist here.
+
+Macro reads
+~~~~~~~~~~~
+
+At the slow corner the 1024x64 macro's clock-to-output is 7.27 to 7.41 ns for 0.8 to 64 fF of load, against 6.42 ns
+for the 512x64. The capture flops are scan flops (sg13g2_sdfrbpq_1) with about 0.33 ns of setup. At 115 MHz a capture
+flop beside the pins keeps 8.696 - 0.261 - 1.05 x 7.41 - 0.33 - 0.1 (wire) = +0.22 ns before the difference between
+the two clock arrivals. Each A_DOUT bit therefore drives only its capture flops, two in the line store and three in
+the calibration. The flow places them in rows along the macro's pin edge, within about 31 um of the pins, and fixes
+them there (``flow/scripts/read_capture.tcl``). Each macro's clock must arrive no later than its capture flops' clock
+and at most 0.2 ns earlier than the latest of them, and the project's clock check (``make check-clock``) measures that
+window.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows revision B's rule (1.6 to 1, 53% at the floorplan, cells and macros counted over the core) and is
+set from revision C's first synthesis. The limits give a die area of 2.33 to 2.42 mm2 and an outline of 1.58 to 1.62.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells of the first synthesis
+     - 28,381, not counting ABC's 6,869 buffers and 2 tie cells
+   * - Area at the floorplan
+     - 422,550 um2 of cells and 791,838 um2 of macros
+   * - Core
+     - 1917.12 x 1194.48 um, 53.0% utilization
+   * - Die
+     - 1953.60 x 1217.16 um = 2.378 mm2, 1.605 to 1
+
+The line-store row lies along the north edge with its pins facing south, with a 50 um gap at the west core edge and a
+50 um spine between the two macros. A channel of 200 um lies below it. The calibration macro stands on the south edge
+with its pins facing north, its east edge 360 um west of the core's east edge. The clock entry in the southwest corner
+is thus free of macros, and the register block lies east of the calibration macro. The register and test pins lie on
+the south edge east of the calibration macro and its 4 um halo, never under a macro. The pixel input pins lie on the
+west edge at the channel's height, and the HDR output pins on the east edge between the register block and the
+channel.
+
+`clk_pix` runs at 115 MHz (8.6957 ns) with 3% setup uncertainty (0.261 ns) and 50 ps hold uncertainty, so that one
+part serves both frame rates. `clk_reg` runs at 24 MHz and the scan shift clock at 25 MHz, as in revision B.

@@ -11,7 +11,7 @@ C_FLOW_DIR := build/c/flow
 C_SYNTH_DIR := build/c/synth
 C_VIEW_DIR := build/views/c
 C_SIGNOFF_OUT := build/signoff/alrescha_c
-C_MAKE := $(MAKE) --no-print-directory ALR_LEVEL=c \
+C_MAKE := $(MAKE) --no-print-directory ALR_LEVEL=c MACRO_NAME=RM_IHPSG13_1P_1024x64_c2_bm_bist \
     SYNTH_CONFIG=flow/synth/alrescha_c.mk 'ALR_RTL=$(abspath $(C_RTL))' \
     SYNTH_DIR=$(C_SYNTH_DIR) FLOW_DIR=$(C_FLOW_DIR) VIEW_DIR=$(C_VIEW_DIR) \
     SYNTH_RESULTS=$(C_SYNTH_DIR)/results/ihp-sg13g2/alrescha/base \
@@ -19,7 +19,7 @@ C_MAKE := $(MAKE) --no-print-directory ALR_LEVEL=c \
     'SDC=flow/constraints/alrescha_c_func.sdc flow/constraints/alrescha_func.sdc flow/constraints/alrescha_shift.sdc' \
     'SETTINGS=flow/scripts/settings.tcl flow/scripts/settings_c.tcl'
 
-.PHONY: c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views signoff-c
+.PHONY: c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views c-check-floorplan c-check-constraints c-test-check-clock signoff-c
 
 c-synth:
 	$(C_MAKE) synth
@@ -44,3 +44,37 @@ c-gds:
 
 c-views:
 	$(C_MAKE) views
+
+c-check-floorplan:
+	$(C_MAKE) check-floorplan
+
+c-check-constraints:
+	$(C_MAKE) check-constraints
+
+# Sign-off of revision C: signoff in full and every own check of the base level
+C_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+signoff-c:
+	$(C_MAKE) gds views
+	status=0; \
+	signoff run signoff/alrescha_c.toml $(RECORD) || status=1; \
+	$(C_MAKE) check-clock CLOCK_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory c-test-check-clock THREADS=4 || status=1; \
+	$(C_MAKE) check-floorplan ROUTED_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
+	tests/check_floorplan_c_bad.sh $(C_FLOW_DIR) || status=1; \
+	ALR_LEVEL=c scripts/heavy_edge.sh $(C_FLOW_DIR)/6_final.odb $(C_SIGNOFF_OUT) || status=1; \
+	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist $(C_MAKE) check-scan SCAN_DB=$(C_FLOW_DIR)/6_final.odb SCAN_LEVEL=c || status=1; \
+	NETLIST=$(C_SIGNOFF_OUT)/layout/final.v LIBERTY="$(C_LIBERTY)" ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist ALR_MACRO_COUNT=3 \
+	    sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
+	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist XCHECK_DIR=build/c/xcheck scripts/check_reset_x.sh $(C_SIGNOFF_OUT)/layout/final.v || status=1; \
+	ALR_LEVEL=c scripts/check_sdc_period.sh source $(C_FLOW_DIR)/place.odb flow/constraints/alrescha_c_func.sdc 8.6957 || status=1; \
+	ALR_LEVEL=c scripts/check_sdc_period.sh handoff $(C_VIEW_DIR)/alrescha_func.sdc 8.6957 || status=1; \
+	exit $$status
+
+# The clock check must fail when a macro's clock leaves the window before its capture flops
+c-test-check-clock:
+	mkdir -p $(C_FLOW_DIR)
+	ALR_LEVEL=c CHECK_DATABASE=$(C_FLOW_DIR)/4_cts.odb CHECK_CORNER=slow MACRO_WINDOW_NS="0.3 0.5" \
+	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(C_FLOW_DIR)/test_check_clock.log; \
+	    test $${PIPESTATUS[0]} -ne 0
+	grep -q "leads them by .* (window 0.300 to 0.500): FAIL" $(C_FLOW_DIR)/test_check_clock.log
+	@echo "c-test-check-clock: check_clock failed on a macro clock outside a 0.3 to 0.5 ns window, as it must"

@@ -92,6 +92,55 @@ if {$latest > $insertion_target} {
 if {$skew > $skew_target} {
     set failed 1
 }
+
+# Hold each macro's clock to its read capture flops
+# A level with a window requires each A_DOUT bit to drive flop D pins only, and the macro's clock to arrive
+# no later than the earliest of those flops and no more than the window's second figure before the latest.
+if {[info exists ::env(MACRO_WINDOW_NS)]} {
+    set macro_capture_window $::env(MACRO_WINDOW_NS)
+}
+if {[llength $macro_capture_window] == 2} {
+    lassign $macro_capture_window late_limit early_limit
+    foreach pin_name $macro_pins {
+        set macro [file dirname $pin_name]
+        set macro_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        set capture_arrivals {}
+        foreach out [get_pins $macro/A_DOUT*] {
+            set net [get_nets -quiet -of_objects $out]
+            if {$net eq ""} {
+                puts "check_clock: FAIL, $macro: [get_full_name $out] is unconnected"
+                set failed 1
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+                if {[get_property $load lib_pin_name] ne "D" || $clock_pin eq ""} {
+                    puts "check_clock: FAIL, $macro: [get_full_name $out] drives [get_full_name $load], not a flop"
+                    set failed 1
+                    continue
+                }
+                lappend capture_arrivals [get_property $clock_pin arrival_max_rise]
+            }
+        }
+        if {[llength $capture_arrivals] == 0} {
+            puts "check_clock: FAIL, $macro has no read capture flops"
+            set failed 1
+            continue
+        }
+        set first [tcl::mathfunc::min {*}$capture_arrivals]
+        set last [tcl::mathfunc::max {*}$capture_arrivals]
+        set lead_first [expr {$first - $macro_arrival}]
+        set lead_last [expr {$last - $macro_arrival}]
+        set verdict PASS
+        if {$lead_first < $late_limit || $lead_last > $early_limit} {
+            set verdict FAIL
+            set failed 1
+        }
+        puts [format "check_clock: %s clock %.3f ns, %d capture flops %.3f to %.3f ns, leads them by %.3f to %.3f ns (window %.3f to %.3f): %s" \
+            $macro $macro_arrival [llength $capture_arrivals] $first $last $lead_first $lead_last $late_limit $early_limit $verdict]
+    }
+}
 puts [format "check_clock: %s insertion %.3f ns (target %.3f), skew %.3f ns (target %.3f): %s" \
     $corner $latest $insertion_target $skew $skew_target [expr {$failed ? "FAIL" : "PASS"}]]
 exit $failed

@@ -22,6 +22,8 @@ set gap_min 45.0
 set gap_max 60.0
 set channel_min 180.0
 set channel_max 220.0
+set clock_entry_min 200.0
+set register_block_min 300.0
 set chain_target 8
 set signal_layer_set {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -166,41 +168,72 @@ if {[catch {
         upvar boxes boxes
         return [dict get $boxes $name]
     }
-    set north_west [box_of u_line_store.u_ram0.u_macro]
-    set north_east [box_of u_line_store.u_ram1.u_macro]
-    set inner_west [box_of u_line_store.u_ram2.u_macro]
-    set inner_east [box_of u_line_store.u_ram3.u_macro]
-    set south_west [box_of u_calib.u_ram0.u_macro]
-    set south_east [box_of u_calib.u_ram1.u_macro]
-    foreach {label first second} [list \
-            west_gap_north $core $north_west west_gap_inner $core $inner_west west_gap_south $core $south_west] {
-        set width [um [expr {[$second xMin] - [$first xMin]}]]
-        check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
-    }
-    foreach {label first second} [list \
-            spine_north $north_west $north_east spine_inner $inner_west $inner_east spine_south $south_west $south_east] {
-        set width [um [expr {[$second xMin] - [$first xMax]}]]
-        check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
-    }
-    foreach {label upper lower} [list channel_west $north_west $inner_west channel_east $north_east $inner_east] {
-        set height [um [expr {[$upper yMin] - [$lower yMax]}]]
-        check $label [expr {$height >= $channel_min && $height <= $channel_max}] [format "%.2f um" $height]
-    }
+    if {$flow_level eq "c"} {
+        # Revision C: the line-store row at the north edge, the calibration macro on the south edge between the
+        # clock entry and the register block
+        set north_west [box_of u_line_store.u_ram0.u_macro]
+        set north_east [box_of u_line_store.u_ram1.u_macro]
+        set calibration [box_of u_calib.u_ram0.u_macro]
+        set south_east $calibration
+        set width [um [expr {[$north_west xMin] - [$core xMin]}]]
+        check west_gap_north [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+        set width [um [expr {[$north_east xMin] - [$north_west xMax]}]]
+        check spine_north [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+        check north_row [expr {[$north_west yMax] == [$core yMax] && [$north_east yMax] == [$core yMax]}] \
+            [format "top at %.2f um, core top %.2f um" [um [$north_west yMax]] [um [$core yMax]]]
+        set clock_entry [um [expr {[$calibration xMin] - [$core xMin]}]]
+        set register_width [um [expr {[$core xMax] - [$calibration xMax]}]]
+        check calibration_row [expr {[$calibration yMin] == [$core yMin] && $clock_entry >= $clock_entry_min
+                                     && $register_width >= $register_block_min}] \
+            [format "bottom at %.2f um, %.2f um of clock entry west of it, %.2f um of register block east of it" \
+                [um [$calibration yMin]] $clock_entry $register_width]
 
-    # Check the rows: line store at the north edge, calibration at the south edge below the spine
-    check north_row [expr {[$north_west yMax] == [$core yMax] && [$north_east yMax] == [$core yMax]}] \
-        [format "top at %.2f um, core top %.2f um" [um [$north_west yMax]] [um [$core yMax]]]
-    check calibration_row [expr {[$south_west yMin] == [$core yMin] && [$south_east yMin] == [$core yMin]
-                                 && [$south_west xMax] == [$north_west xMax] && [$south_east xMin] == [$north_east xMin]}] \
-        [format "bottom at %.2f um, gap %.2f to %.2f um under the spine" [um [$south_west yMin]] [um [$south_west xMax]] [um [$south_east xMin]]]
+        # Check that no macro overlaps the gaps beside the line-store row, the channel or the clock entry
+        set gap_dbu [expr {round($gap_min * [$block getDbUnitsPerMicron])}]
+        set channel_dbu [expr {round($channel_min * [$block getDbUnitsPerMicron])}]
+        set entry_dbu [expr {round($clock_entry_min * [$block getDbUnitsPerMicron])}]
+        set free_regions [list \
+            west_gap [list [$core xMin] [$north_west yMin] [expr {[$core xMin] + $gap_dbu}] [$core yMax]] \
+            spine [list [$north_west xMax] [$north_west yMin] [expr {[$north_west xMax] + $gap_dbu}] [$core yMax]] \
+            channel [list [$core xMin] [expr {[$north_west yMin] - $channel_dbu}] [$core xMax] [$north_west yMin]] \
+            clock_entry [list [$core xMin] [$core yMin] [expr {[$core xMin] + $entry_dbu}] [expr {[$north_west yMin] - $channel_dbu}]]]
+    } else {
+        set north_west [box_of u_line_store.u_ram0.u_macro]
+        set north_east [box_of u_line_store.u_ram1.u_macro]
+        set inner_west [box_of u_line_store.u_ram2.u_macro]
+        set inner_east [box_of u_line_store.u_ram3.u_macro]
+        set south_west [box_of u_calib.u_ram0.u_macro]
+        set south_east [box_of u_calib.u_ram1.u_macro]
+        foreach {label first second} [list \
+                west_gap_north $core $north_west west_gap_inner $core $inner_west west_gap_south $core $south_west] {
+            set width [um [expr {[$second xMin] - [$first xMin]}]]
+            check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+        }
+        foreach {label first second} [list \
+                spine_north $north_west $north_east spine_inner $inner_west $inner_east spine_south $south_west $south_east] {
+            set width [um [expr {[$second xMin] - [$first xMax]}]]
+            check $label [expr {$width >= $gap_min && $width <= $gap_max}] [format "%.2f um" $width]
+        }
+        foreach {label upper lower} [list channel_west $north_west $inner_west channel_east $north_east $inner_east] {
+            set height [um [expr {[$upper yMin] - [$lower yMax]}]]
+            check $label [expr {$height >= $channel_min && $height <= $channel_max}] [format "%.2f um" $height]
+        }
 
-    # Check that no macro overlaps the gaps or the channel
-    set gap_dbu [expr {round($gap_min * [$block getDbUnitsPerMicron])}]
-    set channel_dbu [expr {round($channel_min * [$block getDbUnitsPerMicron])}]
-    set free_regions [list \
-        west_gap [list [$core xMin] [$core yMin] [expr {[$core xMin] + $gap_dbu}] [$core yMax]] \
-        spine [list [$north_west xMax] [$core yMin] [expr {[$north_west xMax] + $gap_dbu}] [$core yMax]] \
-        channel [list [$core xMin] [expr {[$north_west yMin] - $channel_dbu}] [$core xMax] [$north_west yMin]]]
+        # Check the rows: line store at the north edge, calibration at the south edge below the spine
+        check north_row [expr {[$north_west yMax] == [$core yMax] && [$north_east yMax] == [$core yMax]}] \
+            [format "top at %.2f um, core top %.2f um" [um [$north_west yMax]] [um [$core yMax]]]
+        check calibration_row [expr {[$south_west yMin] == [$core yMin] && [$south_east yMin] == [$core yMin]
+                                     && [$south_west xMax] == [$north_west xMax] && [$south_east xMin] == [$north_east xMin]}] \
+            [format "bottom at %.2f um, gap %.2f to %.2f um under the spine" [um [$south_west yMin]] [um [$south_west xMax]] [um [$south_east xMin]]]
+
+        # Check that no macro overlaps the gaps or the channel
+        set gap_dbu [expr {round($gap_min * [$block getDbUnitsPerMicron])}]
+        set channel_dbu [expr {round($channel_min * [$block getDbUnitsPerMicron])}]
+        set free_regions [list \
+            west_gap [list [$core xMin] [$core yMin] [expr {[$core xMin] + $gap_dbu}] [$core yMax]] \
+            spine [list [$north_west xMax] [$core yMin] [expr {[$north_west xMax] + $gap_dbu}] [$core yMax]] \
+            channel [list [$core xMin] [expr {[$north_west yMin] - $channel_dbu}] [$core xMax] [$north_west yMin]]]
+    }
     foreach {label region} $free_regions {
         lassign $region x0 y0 x1 y1
         set inside {}
@@ -212,6 +245,25 @@ if {[catch {
         check free_$label [expr {[llength $inside] == 0}] \
             [format "%.2f x %.2f um, macros inside: %s" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {[llength $inside] ? $inside : "none"}]]
     }
+
+    # Check that no port lies in the die margin beside a macro, where the macro blocks Metal1 to Metal4
+    set covered {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin [$bterm getBBox]
+        dict for {name box} $boxes {
+            set beside_x [expr {[$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax]}]
+            set beside_y [expr {[$pin yMax] > [$box yMin] && [$pin yMin] < [$box yMax]}]
+            if {($beside_x && ([$box yMin] == [$core yMin] && [$pin yMax] <= [$core yMin]
+                               || [$box yMax] == [$core yMax] && [$pin yMin] >= [$core yMax]))
+                    || ($beside_y && ([$box xMin] == [$core xMin] && [$pin xMax] <= [$core xMin]
+                                      || [$box xMax] == [$core xMax] && [$pin xMin] >= [$core xMax]))} {
+                lappend covered "[$bterm getName] at $name"
+            }
+        }
+    }
+    check pin_keepout [expr {[llength $covered] == 0}] \
+        "ports beside a macro at the die edge: [expr {[llength $covered] ? [lrange $covered 0 9] : "none"}]"
 
     # Check the pin sides
     proc pin_side {bterm} {

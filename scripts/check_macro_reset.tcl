@@ -15,10 +15,16 @@ read_verilog $::env(NETLIST)
 link_design alrescha
 
 # Find the macros
-set macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_count 6
+if {[info exists ::env(ALR_MACRO)]} {
+  set macro_master $::env(ALR_MACRO)
+  set macro_count $::env(ALR_MACRO_COUNT)
+}
+set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]
 puts "macros found: [llength $macros]"
-if {[llength $macros] != 6} {
-  puts "FAIL: expected 6 macros"
+if {[llength $macros] != $macro_count} {
+  puts "FAIL: expected $macro_count macros of $macro_master"
   exit 1
 }
 

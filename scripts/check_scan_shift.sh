@@ -19,7 +19,8 @@ for tool in python3 iverilog vvp timeout; do
 done
 kit=${FLOW_HOME:-}/platforms/ihp-sg13g2/verilog
 sram_core=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-for model in "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core"; do
+macro=${ALR_MACRO:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+for model in "$kit/sg13g2_stdcell.v" "$kit/$macro.v" "$sram_core"; do
   [ -s "$model" ] || fail "no model $model"
 done
 name=$(basename "$design")
@@ -46,7 +47,7 @@ esac
 
 # Trace the chains from scan_in to scan_out
 echo "check_scan_shift: tracing the chains of $netlist"
-python3 scripts/scan_chains.py "$netlist" "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+python3 scripts/scan_chains.py "$netlist" "$kit/sg13g2_stdcell.v" "$kit/$macro.v" \
   > "$work/chains.txt" || fail "chain trace"
 cat "$work/chains.txt"
 chains=$(grep -c "^chain " "$work/chains.txt")
@@ -66,7 +67,7 @@ awk '/^module sg13g2_sdfrbpq_1 /, /^endmodule/' "$models" | grep -q "buf #1 (Q" 
 # Compile
 echo "check_scan_shift: compiling with the kit's models"
 iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s scan_shift_tb tests/scan/scan_shift_tb.v "$netlist" \
-  "$models" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core" > "$work/compile.log" 2>&1 \
+  "$models" "$kit/$macro.v" "$sram_core" > "$work/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$work/compile.log" | head -20; fail "compile"; }
 
 # Shift every chain

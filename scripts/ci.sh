@@ -64,6 +64,14 @@ step test-macro-reset tests/check_macro_reset_bad.sh $netlist
 step reset-x scripts/check_reset_x.sh $netlist
 step test-reset-x tests/check_reset_x_bad.sh $netlist
 
+# Revision C: bench, flow through placement with its checks, and the early sign-off
+step function-c signoff_step signoff/alrescha_c.toml build/ci/function_c --only lock,design,bench
+step place-c make c-place
+step constraints-c make c-check-constraints
+step floorplan-c make c-check-floorplan
+step test-floorplan-c tests/check_floorplan_c_bad.sh build/c/flow
+step early-c signoff_step signoff/alrescha_c.toml build/ci/early_c --early build/c/flow/place.odb
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -82,7 +82,8 @@ proc upsize_slow_branches {slew_limit} {
             set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         }
         if {$worst > $slew_limit} {
-            [[ord::get_db_block] findInst $name] swapMaster $master
+            # Take the database instance from the timer's, since names behind a generate block are escaped differently
+            [sta::sta_to_db_inst $inst] swapMaster $master
             incr count
         }
     }
@@ -291,5 +292,71 @@ proc trim_latest_padding {steps} {
             restore_buffer $undo
             estimate_parasitics -placement
         }
+    }
+}
+
+# Late arrivals at the clock pins of a macro's read capture flops
+proc capture_arrivals {macro} {
+    set arrivals {}
+    foreach out [get_pins $macro/A_DOUT*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+            if {$clock_pin ne ""} {
+                lappend arrivals [get_property $clock_pin arrival_max_rise]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Bring each macro's clock ahead of its read capture flops
+# The tree builder pads a macro's clock pin to the registers' latency, which leaves it later than the flops that
+# capture its read. Each step takes out the delay buffer nearest the macro that clocks the macro alone, until the
+# macro's clock is no later than the earliest capture flop's less late_limit. A step that would bring it more than
+# early_limit ahead of the latest capture flop is undone.
+proc balance_macro_clocks {late_limit early_limit} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getName]
+        set pin [get_pins $macro/A_CLK]
+        set captures [capture_arrivals $macro]
+        if {$captures eq {}} continue
+        while {1} {
+            set arrival [get_property $pin arrival_max_rise]
+            set first [tcl::mathfunc::min {*}$captures]
+            set last [tcl::mathfunc::max {*}$captures]
+            if {$arrival <= $first - $late_limit} break
+            set own {}
+            foreach buffer [delay_buffers_above $pin] {
+                if {[llength [sinks_below $buffer]] == 1} {
+                    lappend own $buffer
+                }
+            }
+            if {$own eq {}} {
+                puts [format "cts: %s clock stays %.3f ns after its earliest capture flop, no delay buffer of its own left" \
+                    $macro [expr {$arrival - $first}]]
+                break
+            }
+            set buffer [lindex $own end]
+            set undo [list [$buffer getName] [$buffer getMaster] [$buffer getLocation] \
+                [[[$buffer findITerm X] getNet] getName] \
+                [lsearch -all -inline -not -exact [[[$buffer findITerm X] getNet] getITerms] [$buffer findITerm X]]]
+            bypass_buffer $buffer
+            estimate_parasitics -placement
+            set captures [capture_arrivals $macro]
+            set new_arrival [get_property $pin arrival_max_rise]
+            if {$new_arrival < [tcl::mathfunc::max {*}$captures] - $early_limit} {
+                puts [format "cts: kept %s, without it %s would lead its latest capture flop by %.3f ns" [lindex $undo 0] \
+                    $macro [expr {[tcl::mathfunc::max {*}$captures] - $new_arrival}]]
+                restore_buffer $undo
+                estimate_parasitics -placement
+                break
+            }
+            puts [format "cts: removed %s, %s clock %.3f ns" [lindex $undo 0] $macro $new_arrival]
+        }
+        set captures [capture_arrivals $macro]
+        set arrival [get_property $pin arrival_max_rise]
+        puts [format "cts: %s clock %.3f ns, capture flops %.3f to %.3f ns" $macro $arrival \
+            [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
     }
 }

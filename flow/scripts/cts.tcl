@@ -101,6 +101,11 @@ estimate_parasitics -placement
 trim_latest_padding 40
 detailed_placement
 estimate_parasitics -placement
+if {[llength $macro_capture_window] == 2} {
+    balance_macro_clocks {*}$macro_capture_window
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Report timing before repair
 foreach corner {slow fast} {

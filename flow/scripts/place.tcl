@@ -15,6 +15,12 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 global_placement -density $place_density -timing_driven -routability_driven
 write_db [file rootname $::env(OUT_DB)]_global.odb
 
+# Fix the macros' read capture flops beside their pins
+if {$place_read_capture} {
+    source [file dirname [info script]]/read_capture.tcl
+    place_read_capture
+}
+
 # Stitch the scan chains by placement
 source [file dirname [info script]]/scan_stitch.tcl
 

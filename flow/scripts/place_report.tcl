@@ -26,6 +26,17 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_design_area
 
+# Report each macro's read paths at the slow corner
+foreach macro [get_cells -hierarchical *u_macro] {
+    set name [get_full_name $macro]
+    set paths [find_timing_paths -corner slow -path_delay max -through [get_pins $name/A_DOUT*] -sort_by_slack]
+    if {[llength $paths] > 0} {
+        puts [format "place_report: %s read worst setup slack %.3f ns" $name [get_property [lindex $paths 0] slack]]
+    }
+    report_checks -corner slow -path_delay max -through [get_pins $name/A_DOUT*] -format full_clock_expanded \
+        -digits 3 > $report_dir/read_[string map {. _} $name].rpt
+}
+
 # Report the mismatch loop at 110 MHz and at the 115 MHz period
 set loop_regs {}
 foreach register [all_registers -cells] {
@@ -35,7 +46,7 @@ foreach register [all_registers -cells] {
 }
 puts "place_report: [llength $loop_regs] registers under u_mismatch"
 report_checks -corner slow -path_delay max -to $loop_regs -digits 3 > $report_dir/mismatch_110.rpt
-puts "place_report: mismatch loop worst setup slack at 9.0909 ns [format %.3f [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $loop_regs -sort_by_slack] 0] slack]] ns"
+puts "place_report: mismatch loop worst setup slack at [get_property [get_clocks clk_pix] period] ns [format %.3f [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $loop_regs -sort_by_slack] 0] slack]] ns"
 read_sdc $flow_root/flow/constraints/alrescha_eco115_func.sdc
 report_checks -corner slow -path_delay max -to $loop_regs -digits 3 > $report_dir/mismatch_115.rpt
 puts "place_report: mismatch loop worst setup slack at 8.6957 ns [format %.3f [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $loop_regs -sort_by_slack] 0] slack]] ns"

@@ -52,6 +52,9 @@ set macro_plan {
     u_calib.u_ram1.u_macro      {east south MX}
 }
 
+# Window of each macro's clock ahead of its read capture flops, none on this level
+set macro_capture_window {}
+
 # Pins
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
@@ -66,6 +69,8 @@ set supply_layers {Metal1 Metal5 TopMetal1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Placement and repair
+# The macros' read capture flops are left to the placer.
+set place_read_capture 0
 set place_density 0.62
 set setup_margin 0.4
 set hold_margin 0.03

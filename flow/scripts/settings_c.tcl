@@ -13,6 +13,9 @@ set corner_libs [dict create \
 # Constraints
 set func_sdc $flow_root/flow/constraints/alrescha_c_func.sdc
 
+# Each macro's clock arrives no later than its read capture flops and at most 0.2 ns before the latest
+set macro_capture_window {0.0 0.2}
+
 # Floorplan
 # The core holds the first synthesis's cells and the three macros at 53%, with the die at 1.6 to 1.
 set core_size {1917.12 1194.48}
@@ -85,3 +88,7 @@ proc floorplan_regions {block} {
         channel [list [$core xMin] $channel_y0 [$north_east xMax] [$north_east yMin]] \
         register_block [list [$calib xMax] [$core yMin] [$core xMax] [$calib yMax]]]
 }
+
+# Placement
+# A 1024x64 read leaves about 0.2 ns at 115 MHz, so the read capture flops are fixed beside the macros' pins.
+set place_read_capture 1

@@ -171,36 +171,38 @@ module alr_line_store_c (
     end
   end
 
-  logic             first_clk;
-  logic             second_clk;
+  // Gate each macro's capture clocks beside it, so that its capture flops and its clock pin stay close in time
+  logic [1:0]       first_clk;
+  logic [1:0]       second_clk;
   logic [1:0][63:0] first_word;
   logic [1:0][63:0] second_word;
-
-  alr_clock_gate u_clock_gate_first (
-    .clk         (clk),
-    .enable      (first_done),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
-
-  alr_clock_gate u_clock_gate_second (
-    .clk         (clk),
-    .enable      (second_done),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_word <= mem_rdata;
-  end
-
-  // Copy the even lines' words when the odd lines' words arrive
-  // The next group's even read replaces first_word while the group's last column still needs it.
   logic [1:0][63:0] first_copy;
 
-  always_ff @(posedge second_clk) begin
-    second_word <= mem_rdata;
-    first_copy  <= first_word;
+  for (genvar macro = 0; macro < 2; macro++) begin : g_capture
+    alr_clock_gate u_clock_gate_first (
+      .clk         (clk),
+      .enable      (first_done),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk[macro])
+    );
+
+    alr_clock_gate u_clock_gate_second (
+      .clk         (clk),
+      .enable      (second_done),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk[macro])
+    );
+
+    always_ff @(posedge first_clk[macro]) begin
+      first_word[macro] <= mem_rdata[macro];
+    end
+
+    // Copy the even line's word when the odd line's word arrives
+    // The next group's even read replaces first_word while the group's last column still needs it.
+    always_ff @(posedge second_clk[macro]) begin
+      second_word[macro] <= mem_rdata[macro];
+      first_copy[macro]  <= first_word[macro];
+    end
   end
 
   // Delay the incoming sample to the captured words
