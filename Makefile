@@ -144,7 +144,8 @@ include flow/revision_c.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
 # ECO rounds to 115 MHz on the base's routed database and on from there to 120 MHz, signoff and the own checks at
-# each level, then signoff on every earlier round of both ECO levels (flow/rounds.mk).
+# each level, then signoff on every earlier round of both ECO levels (flow/rounds.mk), and last revision C, built and
+# signed off at 115 MHz with its own checks (flow/revision_c.mk).
 # signoff's figures are recorded only by hand, with RECORD=--record.
 .PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
@@ -156,6 +157,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco120 || status=1; \
 	$(MAKE) --no-print-directory signoff-rounds || status=1; \
+	$(MAKE) --no-print-directory signoff-c || status=1; \
 	exit $$status
 
 signoff-base: gds views

@@ -11,7 +11,8 @@ final; rows N14 to N16 are weaknesses that its tests left. The last column names
 run record that covers the row. Bench runs are the `+test=` names of the top-level testbench. Rows M1 to N16 are the
 record of release 1.2, and the scripts, tests, make targets and metal levels that their last column names are in that
 release's commit, 981815b, where runs fix1-1 and fix1-2 were made. Rows B1 to B3 come from the review of the plan of
-revision B, the lower-power revision of release 2.0.
+revision B, the lower-power revision of release 2.0. Rows C1 to C8 come from the review of the plan of revision C,
+the derivative with three 1024x64 macros on a smaller die.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,72 @@ revision B, the lower-power revision of release 2.0.
        gate of `clk_reg` opens during the register reset.
      - bench runs `resets_pix` and `resets_sweep`; the extra bench's reset tests; `signoff`'s gate simulation from
        random starts at both levels
+   * - C1
+     - With both tables in one macro, the two words of a group were read in consecutive cycles and each was captured
+       after its own read, so they loaded one edge apart while both served the same four columns. Read at lead
+       phases 0 and 1, column 4k of an odd row took the ratio of column 4k - 4 (a ratio of 1.0 instead of 1.5 left an
+       SPD sample of 1000 at 1000 instead of 1500). Read one cycle earlier, column 4k + 3 took the ratio of column
+       4k + 7. Either way every fourth column of every line came out wrong.
+     - high
+     - The tables are interleaved by column pair, so word w holds columns 2w and 2w + 1 of both row parities and
+       serves two columns only. The host map stays, and the row parity picks the half.
+     - signoff's bench and gatesim on alrescha_c (the locked bench, twelve runs); run revision-c-rtl-1 (the bench
+       fails with the tables not interleaved)
+   * - C2
+     - The line store captures the first line's word one cycle ahead of the second's, and the next group's first read
+       overwrote it while column 4k + 3 still needed it. At column 3 the window then got line 0's pixel of column 7,
+       at every fourth column of every line.
+     - high
+     - When the second word is captured, the first is copied into a register of its own, and the window reads that
+       copy (128 flops).
+     - signoff's bench and gatesim on alrescha_c; the no-two-accesses assertion in alr_line_store_c; run
+       revision-c-rtl-1 (the bench fails without the copy register)
+   * - C3
+     - The plan kept every released script as it was, but the floorplan script sizes the main band as the core
+       height less three macro heights and the channel, which comes to -14.4 um for revision C, and the spare-cell
+       regions look up `u_line_store.u_ram2`. Revision C's placement in CI stopped at the floorplan.
+     - medium
+     - The shared scripts take the level's macro plan, core, gaps, regions and pin ranges as settings, and revision
+       B's DEFs, byte-equal to release 2.2's, show that its settings kept their values.
+     - revision C's flow through global placement in CI (make c-place); revision B's DEFs compared with release
+       2.2's (run revision-c-1)
+   * - C4
+     - ID was a localparam of `alr_regs` (0x41480002), and revision C uses that unit unchanged, so its ID showed
+       revision B's value and the bench's identity check failed.
+     - medium
+     - `alr_regs` takes the identity as a parameter whose default is revision B's, written so that revision B's
+       netlist stays the same. Revision C's top sets 0x41480003.
+     - the bench's identity checks on alrescha_c; revision B's synthesized netlist byte-equal to release 2.2's (run
+       revision-c-1)
+   * - C5
+     - The read budget counted 0.08 ns of setup, but scan insertion turns the capture flops into sg13g2_sdfrbpq_1
+       with about 0.33 ns at the slow corner. The margin is +0.22 ns, not +0.47 ns, and a macro clock that arrives
+       0.3 ns after its capture flops', which the skew target allows, fails by up to 0.08 ns.
+     - medium
+     - The budget is restated. From the first run the tree brings each macro's clock no later than its capture
+       flops' and at most 0.2 ns earlier, and the capture flops stand beside the pins.
+     - read capture placement (flow/scripts/read_capture.tcl); macro read paths in runs placement-c-1 and route-c-1;
+       the clock check's macro window (make check-clock at alrescha_c)
+   * - C6
+     - With revision B's south pin range scaled to the smaller die, the register and test pins fall at x = 1613 to
+       1927 um, while a calibration macro east of the centre covers 975 to 1759 um. About 45 pins then lie in the die
+       margin under a macro that blocks Metal1 to Metal4.
+     - low
+     - The register and test pins lie east of the calibration macro and its halo, never under a macro, and the macro
+       stands between the clock entry and the register block.
+     - check-floorplan's pin_keepout, calibration_row and register_clock_pin items at alrescha_c;
+       tests/check_floorplan_c_bad.sh
+   * - C7
+     - The pipeline's two consecutive reads make a host table access that arrives with the first one wait two
+       cycles, where the Interface promised at most one.
+     - low
+     - The Interface gives two `clk_pix` cycles for revision C and rechecks its `clk_reg` bound, which stays 5 to 10
+       cycles.
+     - the bench's table-access runs on alrescha_c (+test=table); the Interface's revision C bound
+   * - C8
+     - The requirements name six 512x64 macros and a 110 MHz base taken to 115 MHz by ECO, but revision C has three
+       1024x64 macros and closes 115 MHz in the flow.
+     - low
+     - Revision C is added beside the delivered revision B, which does not change. Its documents present it as a
+       derivative of the block and tie it to no customer request.
+     - revision B's three levels signed off unchanged in the release run

@@ -355,9 +355,9 @@ has raised its channel's gain. In a frame that breaks the input rules the pixel 
 is whether the flag is set.
 
 To watch the flag over frames, read PIX_FLAGS, write 1 to clear it, and read it again once FRAME_COUNT has advanced
-by two. A pixel that clips between your read and your clear is not reported.
-This block reads 0x41480002 from ID. Releases 1.0 and 1.1 (ID 0x41480001) have no PIX_FLAGS and read it as 0, so
-if your software must also drive them, read ID first and use the flag only where ID is not 0x41480001.
+by two. A pixel that clips between your read and your clear is not reported. This block reads 0x41480002 from ID,
+and revision C 0x41480003. Releases 1.0 and 1.1 (ID 0x41480001) have no PIX_FLAGS and read it as 0, so if your
+software must also drive them, read ID first and use the flag only where ID is not 0x41480001.
 
 ZONE_SLOPE should be ``ceil(16777216 / (ZONE_END - ZONE_START))``, so that
 the weight reaches 256 at the end of the zone; other values are applied as given.
@@ -414,6 +414,12 @@ without a request, and a write or read of an unused address completes normally (
 These bounds hold for a pixel clock of 100 MHz or more against the 24 MHz register clock. Table and status
 accesses need a pixel clock well above the register clock, and at much lower pixel clock rates they can time out.
 
+Revision C keeps the table bound of 5 to 10 cycles, although its table access can wait one `clk_pix` cycle longer
+(see Calibration table). From the raised request to the pixel side's acknowledge it takes at most 2 + 6 + 2 = 10
+`clk_pix` cycles (synchronizer, access and wait) instead of 9, which at 100 MHz is 100 ns and, like revision B's
+90 ns, ends within three `clk_reg` periods (125 ns), so the latest `reg_ack` comes in the same `clk_reg` cycle as
+in revision B.
+
 Without effect means that a write changes nothing, a read returns 0, and STATUS.PIX_ACCESS_FAILED is set. When a
 pixel-domain access or a copy times out, the block enters the draining state (STATUS.DRAINING). Until the pixel
 clock has run for at least 16 cycles with the old request withdrawn and the acknowledge low, or until a pixel reset
@@ -437,12 +443,13 @@ so you must load both tables before the first frame.
 
 You can read and write the table at any time, also during active video. The pixel pipeline reads each table word
 once a row, ahead of the columns that it serves, and has priority, so a host access waits at most one cycle for it.
-A read never changes the ratios that the pipeline uses. A write takes effect with the next pipeline read of its word
-after the write. Within the frame in progress, the rows up to that read use the old value and every later row the
-new one. Because the write and the row reads are not synchronized, the row at which the new value starts is not
-defined more closely than this: rows whose pixels had left before `reg_req` rose keep the old value, and rows whose
-columns arrive after `reg_ack` use the new one. Every frame that starts after the write's `reg_ack` uses the new
-value.
+In revision C the pipeline reads the tables in two consecutive cycles of every four, so a host access can wait up to
+two `clk_pix` cycles. A read never changes the ratios that the pipeline uses. A write takes effect with the next
+pipeline read of its word after the write. Within the frame in progress, the rows up to that read use the old value
+and every later row the new one. Because the write and the row reads are not synchronized, the row at which the new
+value starts is not defined more closely than this: rows whose pixels had left before `reg_req` rose keep the old
+value, and rows whose columns arrive after `reg_ack` use the new one. Every frame that starts after the write's
+`reg_ack` uses the new value.
 
 Resets
 ------

@@ -746,9 +746,10 @@ odd read. One cycle stays free. The odd read falls in the cycle in which revisio
 The even-line word is captured one cycle before the odd-line word. The next group's even read replaces it while the
 group's last column still needs it, so it is copied into a second register (``first_copy``) when the odd word is
 captured, and the window reads the copy. This costs 128 flops more than revision B, and the window gets the same
-column in the same cycle as in revision B. The capture gate of revision B becomes two, `u_clock_gate_first` for the
-even words (128 flops) and `u_clock_gate_second` for the odd words and the copy (256 flops). The assertion that no
-macro gets two accesses in one cycle stays.
+column in the same cycle as in revision B. Revision B's single capture gate becomes two gates for each macro, placed
+beside it so that the capture flops' clock stays close to the macro's own:
+`u_line_store.g_capture[0..1].u_clock_gate_first` for the even word (64 flops) and `u_clock_gate_second` for the odd
+word and the copy (128 flops). The assertion that no macro gets two accesses in one cycle stays.
 
 Calibration
 ~~~~~~~~~~~
@@ -803,6 +804,9 @@ is thus free of macros, and the register block lies east of the calibration macr
 the south edge east of the calibration macro and its 4 um halo, never under a macro. The pixel input pins lie on the
 west edge at the channel's height, and the HDR output pins on the east edge between the register block and the
 channel.
+
+Clocks
+~~~~~~
 
 `clk_pix` runs at 115 MHz (8.6957 ns) with 3% setup uncertainty (0.261 ns) and 50 ps hold uncertainty, so that one
 part serves both frame rates. `clk_reg` runs at 24 MHz and the scan shift clock at 25 MHz, as in revision B.

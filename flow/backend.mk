@@ -83,3 +83,4 @@ pictures:
 	cp $(FLOW_DIR)/routed.png runs/routed.png
 	cp build/eco/final/routed.png runs/routed-eco115.png
 	cp build/eco120/final/routed.png runs/routed-eco120.png
+	cp build/c/flow/routed.png runs/routed-c.png

@@ -19,7 +19,11 @@ C_MAKE := $(MAKE) --no-print-directory ALR_LEVEL=c MACRO_NAME=RM_IHPSG13_1P_1024
     'SDC=flow/constraints/alrescha_c_func.sdc flow/constraints/alrescha_func.sdc flow/constraints/alrescha_shift.sdc' \
     'SETTINGS=flow/scripts/settings.tcl flow/scripts/settings_c.tcl'
 
-.PHONY: c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views c-check-floorplan c-check-constraints c-test-check-clock signoff-c
+# Supply feed points of revision C's IR-drop analysis, from its routed layout
+c-feed-points:
+	FEED_DATABASE=$(C_FLOW_DIR)/6_final.odb FEED_OUTPUT=signoff/alrescha_c_feed.toml $(OPENROAD) scripts/feed_points.tcl
+
+.PHONY: c-feed-points c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views c-check-floorplan c-check-constraints c-test-check-clock signoff-c
 
 c-synth:
 	$(C_MAKE) synth
@@ -61,6 +65,7 @@ signoff-c:
 	$(MAKE) --no-print-directory c-test-check-clock THREADS=4 || status=1; \
 	$(C_MAKE) check-floorplan ROUTED_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
 	tests/check_floorplan_c_bad.sh $(C_FLOW_DIR) || status=1; \
+	tests/check_line_store_c.sh || status=1; \
 	ALR_LEVEL=c scripts/heavy_edge.sh $(C_FLOW_DIR)/6_final.odb $(C_SIGNOFF_OUT) || status=1; \
 	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist $(C_MAKE) check-scan SCAN_DB=$(C_FLOW_DIR)/6_final.odb SCAN_LEVEL=c || status=1; \
 	NETLIST=$(C_SIGNOFF_OUT)/layout/final.v LIBERTY="$(C_LIBERTY)" ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist ALR_MACRO_COUNT=3 \

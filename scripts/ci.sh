@@ -66,6 +66,7 @@ step test-reset-x tests/check_reset_x_bad.sh $netlist
 
 # Revision C: bench, flow through placement with its checks, and the early sign-off
 step function-c signoff_step signoff/alrescha_c.toml build/ci/function_c --only lock,design,bench
+step line-store-c tests/check_line_store_c.sh build/ci/line_store_c
 step place-c make c-place
 step constraints-c make c-check-constraints
 step floorplan-c make c-check-floorplan

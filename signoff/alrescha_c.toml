@@ -21,3 +21,10 @@ sdc = ["flow/constraints/alrescha_c_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/alrescha_shift.sdc"]
+
+# Mid-frame resets of both domains, noise in idle cycles and a stopped pixel clock, with revision C's identity
+[[extra_bench]]
+top = "alrescha_extra_tb"
+files = ["model/alr_model_pkg.sv", "tests/extra/alrescha_extra_tb.sv"]
+defines = {ALR_MODEL_ID_VALUE = "32'h4148_0003"}
+plusargs = ["+test=idle +seed=21", "+test=reset_pixel +seed=22", "+test=reset_state +seed=23", "+test=reset_register +seed=24"]

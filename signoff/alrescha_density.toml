@@ -1,4 +1,4 @@
-include = ["signoff/alrescha.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_feed.toml"]
+include = ["signoff/alrescha.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_extra_bench.toml", "signoff/alrescha_feed.toml"]
 name = "alrescha-density"
 design = "design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/alrescha_eco115.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_feed.toml"]
+include = ["signoff/alrescha_eco115.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_extra_bench.toml", "signoff/alrescha_feed.toml"]
 name = "alrescha-eco115-extra-drc"
 design = "designs/alrescha_eco115.json"
 
