@@ -144,20 +144,24 @@ include flow/revision_c.mk
 
 # Full sign-off from the sources: the base revision to GDS, signoff in full and the project's own checks, then the
 # ECO rounds to 115 MHz on the base's routed database and on from there to 120 MHz, signoff and the own checks at
-# each level, then signoff on every earlier round of both ECO levels (flow/rounds.mk), and last revision C, built and
-# signed off at 115 MHz with its own checks (flow/revision_c.mk).
+# each level, then signoff on every earlier round of both ECO levels (flow/rounds.mk). Revision C is built and signed
+# off at 115 MHz with its own checks beside them, in build/c (flow/revision_c.mk), with its output in
+# build/signoff/signoff-c.log, which is printed at the end.
 # signoff's figures are recorded only by hand, with RECORD=--record.
 .PHONY: signoff signoff-base signoff-eco
 SIGNOFF_OUT := build/signoff/alrescha
 ECO_SIGNOFF_OUT := build/signoff/alrescha_eco115
 KIT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 signoff:
+	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory signoff-c > build/signoff/signoff-c.log 2>&1 & c_job=$$!; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco120 || status=1; \
 	$(MAKE) --no-print-directory signoff-rounds || status=1; \
-	$(MAKE) --no-print-directory signoff-c || status=1; \
+	wait $$c_job || status=1; \
+	cat build/signoff/signoff-c.log; \
 	exit $$status
 
 signoff-base: gds views

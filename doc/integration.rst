@@ -457,8 +457,8 @@ Building and checking
 ``make`` runs the flow through placement, and ``make signoff`` builds every level from a clean checkout. A stage
 reruns when the content of its inputs changes, and ``build/`` may be a link to a cache folder. The routed base
 database that ``make`` builds is the start of the ECO rounds. The flow repeats exactly at its fixed 8 threads, and a
-change to the base layout restarts every later stage. ``make signoff`` leaves the views of the three revisions, the
-spare list among them, in ``build/views/base``, ``build/views/eco115`` and ``build/views/eco120``.
+change to the base layout restarts every later stage. ``make signoff`` leaves the views of the four levels, the
+spare list among them, in ``build/views/base``, ``build/views/eco115``, ``build/views/eco120`` and ``build/views/c``.
 
 .. list-table::
    :header-rows: 1
@@ -503,9 +503,17 @@ spare list among them, in ``build/views/base``, ``build/views/eco115`` and ``bui
      - the sign-off bench's full-size frame without an end of frame
    * - ``register-activity``
      - each register's load fraction and each clock gate's enabled fraction on the workload's video window
+   * - ``c-synth``, ``c-place``, ``c-cts``, ``c-route``, ``c-gds``, ``c-views``
+     - revision C's stages: the same targets run in a make of their own with revision C's sources, synthesis
+       settings, SDC and flow settings (``flow/scripts/settings_c.tcl``), in ``build/c/`` and ``build/views/c``
+   * - ``c-check-floorplan``, ``c-check-constraints``, ``c-test-check-clock``, ``c-feed-points``
+     - revision C's floorplan and constraint checks, the clock check's failure on a macro window that no tree meets,
+       and its IR-drop feed points into ``signoff/alrescha_c_feed.toml``
+   * - ``signoff-c``
+     - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml`` and every own check of the base level
    * - ``signoff``
      - every level from a clean checkout to GDS and views, then ``signoff run`` in full and the project's own checks
-       at each level, then ``signoff-rounds``
+       at each level, then ``signoff-rounds``; ``signoff-c`` runs beside them and its output is printed at the end
 
 Other configurations and scripts are run by hand:
 

@@ -1,4 +1,4 @@
-include = ["signoff/alrescha_c.limits.toml", "signoff/alrescha_common.toml"]
+include = ["signoff/alrescha_c.limits.toml", "signoff/alrescha_common.toml", "signoff/alrescha_c_feed.toml"]
 name = "alrescha_c"
 design = "designs/alrescha_c.json"
 
