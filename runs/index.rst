@@ -372,6 +372,33 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - one make signoff on an empty folder; 16 DEFs equal to release-5
+   * - revision-c-rtl-1, revision C
+     - 8f52e7f
+     - locked bench on the RTL, and with the copy register or the tables' interleave undone
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass; 0 of 12 with either fault
+   * - placement-c-1, revision C
+     - 8f52e7f, 4fb0cc2
+     - placement at 115 MHz, before and after the capture flops were fixed beside the pins; clock tree
+     - -0.191 ns, then +0.377 ns
+     - -3.614 ns, then 0
+     - -0.481 ns (ideal clocks)
+     - 0 (estimate)
+     -
+     - 1,292,723 um2; core 1917.12 x 1194.48 um at 53.0%
+   * - route-c-1, revision C
+     - 4fb0cc2
+     - first route to GDS, 115 MHz
+     - +0.240 ns
+     - 0
+     - +0.013 ns (fast)
+     - 0
+     - 0
+     - 1,343,920 um2 (59%)
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

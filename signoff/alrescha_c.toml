@@ -6,7 +6,7 @@ design = "designs/alrescha_c.json"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [files]
-synth = "build/c/synth/results/ihp-sg13g2/alrescha_c/base/1_2_yosys.v"
+synth = "build/c/synth/results/ihp-sg13g2/alrescha/base/1_2_yosys.v"
 odb = "build/c/flow/6_final.odb"
 gds = "build/c/flow/6_final.gds"
 

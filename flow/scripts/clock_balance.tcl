@@ -354,9 +354,134 @@ proc balance_macro_clocks {late_limit early_limit} {
             }
             puts [format "cts: removed %s, %s clock %.3f ns" [lindex $undo 0] $macro $new_arrival]
         }
+
+        # Trim the lead with the size of the macro's own delay buffer nearest to it
+        # A delay buffer takes about 0.1 ns, so the last step can leave the macro well ahead of its window's late end.
+        set own {}
+        foreach buffer [delay_buffers_above $pin] {
+            if {[llength [sinks_below $buffer]] == 1} {
+                lappend own $buffer
+            }
+        }
+        set captures [capture_arrivals $macro]
+        set lead [expr {[tcl::mathfunc::min {*}$captures] - [get_property $pin arrival_max_rise]}]
+        set target [expr {$late_limit + 0.03}]
+        if {$own ne {} && $lead > $target + 0.03} {
+            set buffer [lindex $own end]
+            set best [[$buffer getMaster] getName]
+            set best_error [expr {abs($lead - $target)}]
+            foreach size {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set captures [capture_arrivals $macro]
+                set arrival [get_property $pin arrival_max_rise]
+                set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival}]
+                set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival}]
+                if {$lead >= $late_limit && $lead_last <= $early_limit && abs($lead - $target) < $best_error} {
+                    set best $size
+                    set best_error [expr {abs($lead - $target)}]
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+            puts "cts: [$buffer getName] before $macro made $best"
+        }
         set captures [capture_arrivals $macro]
         set arrival [get_property $pin arrival_max_rise]
         puts [format "cts: %s clock %.3f ns, capture flops %.3f to %.3f ns" $macro $arrival \
             [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
     }
+}
+
+# Clock gate above a flop's clock pin, through the tree's buffers
+proc clock_gate_above {iterm} {
+    while {1} {
+        set driver ""
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+# Bring the early capture gates of each macro level with its latest
+# A macro's read is captured through up to three gates, and the tree builder leaves their branches up to 0.2 ns
+# apart, which is as wide as the macro clock's window. A gate whose flops all come more than the margin before the
+# latest capture flop gets a buffer at its clock pin, of the size that brings its latest flop nearest the other.
+proc balance_capture_gates {margin} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getName]
+        set groups [dict create]
+        foreach out [get_pins $macro/A_DOUT*] {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+                set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+                if {$clock_pin eq ""} continue
+                set gate [clock_gate_above [sta::sta_to_db_pin $clock_pin]]
+                if {$gate ne ""} {
+                    dict lappend groups [$gate getName] $clock_pin
+                }
+            }
+        }
+        set latest -1e30
+        dict for {name pins} $groups {
+            foreach pin $pins {
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        dict for {name pins} $groups {
+            set group_latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            if {$group_latest >= $latest - $margin} continue
+            set gate [$block findInst $name]
+            lassign [$gate getLocation] x y
+            set buffer_name delaygate_[incr inserted]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$gate findITerm CLK] getNet] getName] \
+                -load_pins [list [get_pins "[$gate getName]/CLK"]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name \
+                -net_name ${buffer_name}_net
+            # Take the new buffer from the gate's clock net, since the tool may add a number to its name
+            set buffer ""
+            foreach term [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set buffer [$term getInst]
+                }
+            }
+            if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+                error "balance_capture_gates: no buffer $buffer_name at the clock pin of $name"
+            }
+            set best sg13g2_buf_8
+            set best_error 1e30
+            foreach size $sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set new_latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+                set error [expr {abs($new_latest - $latest)}]
+                if {$new_latest <= $latest + 0.01 && $error < $best_error} {
+                    set best $size
+                    set best_error $error
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+            puts [format "cts: %s %s at the clock pin of %s, its flops now %.3f ns to %.3f against %.3f ns" \
+                [$buffer getName] $best $name [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] \
+                [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $latest]
+        }
+    }
+    return $inserted
 }

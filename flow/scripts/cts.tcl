@@ -101,8 +101,11 @@ estimate_parasitics -placement
 trim_latest_padding 40
 detailed_placement
 estimate_parasitics -placement
-if {[llength $macro_capture_window] == 2} {
-    balance_macro_clocks {*}$macro_capture_window
+if {[llength $macro_capture_target] == 2} {
+    balance_capture_gates 0.05
+    detailed_placement
+    estimate_parasitics -placement
+    balance_macro_clocks {*}$macro_capture_target
     detailed_placement
     estimate_parasitics -placement
 }

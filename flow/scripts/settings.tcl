@@ -52,8 +52,9 @@ set macro_plan {
     u_calib.u_ram1.u_macro      {east south MX}
 }
 
-# Window of each macro's clock ahead of its read capture flops, none on this level
+# Window of each macro's clock ahead of its read capture flops, and the flow's aim inside it, none on this level
 set macro_capture_window {}
+set macro_capture_target {}
 
 # Pins
 set pin_hor_layer Metal3

@@ -15,6 +15,8 @@ set func_sdc $flow_root/flow/constraints/alrescha_c_func.sdc
 
 # Each macro's clock arrives no later than its read capture flops and at most 0.2 ns before the latest
 set macro_capture_window {0.0 0.2}
+# The tree aims at least 0.05 ns ahead on estimated wires: routed, one macro came out 0.04 ns behind its flops.
+set macro_capture_target {0.05 0.2}
 
 # Floorplan
 # The core holds the first synthesis's cells and the three macros at 53%, with the die at 1.6 to 1.

@@ -54,9 +54,13 @@ module alr_line_store_c (
   assign first_due     = lead_valid && (lead_column[1:0] == 2'd0) && (lead_column < FLUSH_COLUMN);
   assign second_due    = ahead_valid && (ahead_column[1:0] == 2'd0) && (ahead_column < FLUSH_COLUMN);
   assign write_due     = ahead_valid && (ahead_column[1:0] == 2'd2) && (ahead_column[10:2] != 9'd0);
-  assign first_select  = {2{first_due}};
-  assign second_select = {2{second_due}};
   assign write_select  = write_due ? (2'b01 << ahead_ring[1]) : 2'b00;
+
+  // Skip the read of the ring line that no row of the window takes
+  // The incoming line R gives the centre row r = R - 2, which takes rows r - 2, r and r xor 1. The fourth ring line
+  // is R + 1 for an even R and R - 1 for an odd one, always in R's own macro, whose other half still holds row r - 2.
+  assign first_select  = first_due ? (lead_ring[0] ? ~(2'b01 << lead_ring[1]) : 2'b11) : 2'b00;
+  assign second_select = second_due ? (ahead_ring[0] ? 2'b11 : ~(2'b01 << ahead_ring[1])) : 2'b00;
 
   // Check that no macro gets two accesses in one cycle
   always_ff @(posedge clk) begin
@@ -66,21 +70,21 @@ module alr_line_store_c (
     end
   end
 
-  // Register the macro controls
+  // Register the macro controls, each macro its own
   logic [1:0] mem_enable;
-  logic       mem_write;
-  logic       mem_read;
+  logic [1:0] mem_write;
+  logic [1:0] mem_read;
   logic [9:0] mem_addr;
 
   always_ff @(posedge clk) begin
     if (srst) begin
       mem_enable <= 2'b00;
-      mem_write  <= 1'b0;
-      mem_read   <= 1'b0;
+      mem_write  <= 2'b00;
+      mem_read   <= 2'b00;
     end else begin
       mem_enable <= first_select | second_select | write_select;
-      mem_write  <= write_due;
-      mem_read   <= first_due || second_due;
+      mem_write  <= write_select;
+      mem_read   <= first_select | second_select;
     end
   end
 
@@ -132,8 +136,8 @@ module alr_line_store_c (
   alr_sram_1024x64 u_ram0 (
     .clk    (clk),
     .enable (mem_enable[0]),
-    .write  (mem_write),
-    .read   (mem_read),
+    .write  (mem_write[0]),
+    .read   (mem_read[0]),
     .addr   (mem_addr),
     .wdata  (hold),
     .mask   ({64{1'b1}}),
@@ -143,37 +147,41 @@ module alr_line_store_c (
   alr_sram_1024x64 u_ram1 (
     .clk    (clk),
     .enable (mem_enable[1]),
-    .write  (mem_write),
-    .read   (mem_read),
+    .write  (mem_write[1]),
+    .read   (mem_read[1]),
     .addr   (mem_addr),
     .wdata  (hold),
     .mask   ({64{1'b1}}),
     .rdata  (mem_rdata[1])
   );
 
-  // Capture each read beside the macros in the cycle after it
-  logic first_read;
-  logic second_read;
-  logic first_done;
-  logic second_done;
+  // Capture each read beside its macro in the cycle after it
+  logic [1:0] first_read;
+  logic [1:0] second_read;
+  logic [1:0] first_done;
+  logic [1:0] second_done;
+  logic [1:0] copy_done;
 
   always_ff @(posedge clk) begin
     if (srst) begin
-      first_read  <= 1'b0;
-      second_read <= 1'b0;
-      first_done  <= 1'b0;
-      second_done <= 1'b0;
+      first_read  <= 2'b00;
+      second_read <= 2'b00;
+      first_done  <= 2'b00;
+      second_done <= 2'b00;
+      copy_done   <= 2'b00;
     end else begin
-      first_read  <= first_due;
-      second_read <= second_due;
+      first_read  <= first_select;
+      second_read <= second_select;
       first_done  <= first_read;
       second_done <= second_read;
+      copy_done   <= first_done;
     end
   end
 
   // Gate each macro's capture clocks beside it, so that its capture flops and its clock pin stay close in time
   logic [1:0]       first_clk;
   logic [1:0]       second_clk;
+  logic [1:0]       copy_clk;
   logic [1:0][63:0] first_word;
   logic [1:0][63:0] second_word;
   logic [1:0][63:0] first_copy;
@@ -181,27 +189,37 @@ module alr_line_store_c (
   for (genvar macro = 0; macro < 2; macro++) begin : g_capture
     alr_clock_gate u_clock_gate_first (
       .clk         (clk),
-      .enable      (first_done),
+      .enable      (first_done[macro]),
       .test_enable (scan_en),
       .gated_clk   (first_clk[macro])
     );
 
     alr_clock_gate u_clock_gate_second (
       .clk         (clk),
-      .enable      (second_done),
+      .enable      (second_done[macro]),
       .test_enable (scan_en),
       .gated_clk   (second_clk[macro])
+    );
+
+    alr_clock_gate u_clock_gate_copy (
+      .clk         (clk),
+      .enable      (copy_done[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[macro])
     );
 
     always_ff @(posedge first_clk[macro]) begin
       first_word[macro] <= mem_rdata[macro];
     end
 
-    // Copy the even line's word when the odd line's word arrives
-    // The next group's even read replaces first_word while the group's last column still needs it.
     always_ff @(posedge second_clk[macro]) begin
       second_word[macro] <= mem_rdata[macro];
-      first_copy[macro]  <= first_word[macro];
+    end
+
+    // Copy the even line's word one cycle after its capture
+    // The next group's even read replaces first_word while the group's last column still needs it.
+    always_ff @(posedge copy_clk[macro]) begin
+      first_copy[macro] <= first_word[macro];
     end
   end
 

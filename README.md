@@ -44,28 +44,10 @@ the Alrescha-HDR Integration Notes.
 
 ## ECO rounds
 
-Every round is signed off by `signoff` at its level and proved equivalent to the synthesized netlist
-(`make signoff-rounds`, runs rounds-1 and release-6). At 115 MHz rounds 1 and 2 pass at +0.045 and +0.059 ns (runs/index.rst). At
-120 MHz rounds 4 to 13 start from round 3, which times -0.233 ns, TNS -11.99 ns with 104 failing endpoints (run
-timing-120-1). The figures are `signoff`'s: setup at the slow corner, hold at the fast one, cells touched from the
-base (added, resized, moved, removed). The project's own timing of each round gave the same figures; its own count of
-touched cells, which takes antenna diodes, is the last column.
-
-| Round | Change | `signoff` | WNS, TNS (ns) | Failing | Hold | Touched | Own count |
-|---|---|---|---|---|---|---|---|
-| 4 | buffers at 43 slow drivers | FAIL: setup | -0.233, -10.91 | 93 | +0.085 | 0.29% (47, 36, 27, 0) | 112 |
-| 5 | a buf_16 per calibration read chain | FAIL: setup, pin | -0.221, -4.85 | 50 | +0.076 | 0.87% (47, 61, 228, 48) | 421 |
-| 6 | sizing | FAIL: setup, pin | -0.256, -1.27 | 14 | +0.084 | 1.16% (47, 125, 275, 48) | 532 |
-| 7 | buffers at 4 slow drivers | FAIL: setup, pin | -0.095, -0.54 | 12 | +0.076 | 1.17% (51, 125, 275, 48) | 536 |
-| 8 | sizing | FAIL: setup, pin | -0.076, -0.33 | 7 | +0.084 | 1.20% (51, 131, 281, 48) | 548 |
-| 9 | a buffer pair merged | FAIL: setup, pin | -0.066, -0.26 | 7 | +0.076 | 1.21% (51, 131, 282, 49) | 549 |
-| 10 | sizes tried one at a time | FAIL: setup, pin | -0.044, -0.11 | 5 | +0.084 | 1.24% (51, 139, 287, 49) | 562 |
-| 11 | the same | FAIL: setup, pin | -0.019, -0.02 | 2 | +0.078 | 1.27% (51, 146, 293, 49) | 575 |
-| 12 | the same, 60 ps more uncertainty | FAIL: pin | +0.044, 0 | 0 | +0.084 | 1.35% (51, 164, 304, 49) | 604 |
-| 13 | buffer moved to the overloaded pin | PASS | +0.044, 0 | 0 | +0.078 | 1.36% (51, 164, 308, 49) | 608 |
-
-"Pin": from round 5, `u_ram1`'s new read wires load the macro pin `A_DOUT[49]` to 65.26 fF against 64 fF. Runs
-eco120-1 to eco120-4 record the rounds.
+Every ECO round of revision B is signed off by `signoff` at its level and proved equivalent to the synthesized netlist
+(`make signoff-rounds`, runs rounds-1 and release-6). Rounds 1 and 2 pass at 115 MHz. At 120 MHz rounds 4 to 12
+fail setup as planned (-0.233 ns at round 4, +0.044 ns from round 12), and rounds 5 to 12 also fail one macro pin's
+load, which round 13 fixes. runs/index.rst, section Timing ECO rounds, has the round tables.
 
 ## Build, test and sign-off
 
