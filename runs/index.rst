@@ -381,6 +381,15 @@ router's own markers unless the row says KLayout.
      -
      -
      - 12 of 12 runs pass; 0 of 12 with either fault
+   * - revision-c-1, revision B
+     - 8f52e7f, 4fb0cc2
+     - revision B rebuilt after the shared edits for revision C
+     -
+     -
+     -
+     -
+     -
+     - netlist and 16 DEFs equal to release 2.2's
    * - placement-c-1, revision C
      - 8f52e7f, 4fb0cc2
      - placement at 115 MHz, before and after the capture flops were fixed beside the pins; clock tree

@@ -94,3 +94,7 @@ proc floorplan_regions {block} {
 # Placement
 # A 1024x64 read leaves about 0.2 ns at 115 MHz, so the read capture flops are fixed beside the macros' pins.
 set place_read_capture 1
+
+# Decoupling capacitance
+# The heaviest edge of the first routed run asked for 1.109 nF, against 1.082 nF inserted for revision B's target.
+set decap_target_pf 1160.0
