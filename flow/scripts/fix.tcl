@@ -45,6 +45,38 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Give the macro input pins of a net with a slow edge at them a buffer beside the pins
+# The antenna diodes that routing adds after this repair load a long mask net further: on revision C the 32
+# calibration mask pins of one net came out 1% over their slew limit at sign-off.
+set macro_nets 0
+if {$fix_macro_slew_ns ne ""} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set pins {}
+        set worst 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            lappend pins $pin
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {$pins eq {} || $worst < $fix_macro_slew_ns} continue
+        set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+            [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
+            -buffer_name fix_macro_buf_$macro_nets -net_name fix_macro_net_$macro_nets
+        puts [format "fix: %d macro pins of %s with a %.3f ns edge, on a buffer beside them" [llength $pins] \
+            [$net getName] $worst]
+        incr macro_nets
+    }
+}
+
 # Buffer the drivers of nets with a slow edge, then repair slew and capacitance
 # The reroute after the repair can take a net around the macros, longer than any estimate before it: a
 # sg13g2_xnor2_1 was left driving 0.21 pF with a 2.65 ns edge. The kit has that gate in one size only.

@@ -69,6 +69,9 @@ set signal_layers {Metal2 Metal5}
 set supply_layers {Metal1 Metal5 TopMetal1}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Edge at which the electrical fix buffers a macro input net beside its pins, none here
+set fix_macro_slew_ns ""
+
 # Placement and repair
 # The macros' read capture flops are left to the placer.
 set place_read_capture 0

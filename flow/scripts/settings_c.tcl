@@ -98,3 +98,8 @@ set place_read_capture 1
 # Decoupling capacitance
 # The heaviest edge of the first routed run asked for 1.109 nF, against 1.082 nF inserted for revision B's target.
 set decap_target_pf 1160.0
+
+# Electrical fix
+# Macro input nets with an edge over 80% of the macro's 0.5952 ns slew limit at the slow corner get a buffer beside
+# the pins before the last antenna repair.
+set fix_macro_slew_ns 0.476

@@ -3,14 +3,15 @@
 Alrescha-HDR is the split-pixel HDR combiner of a 1920 x 1280 automotive image sensor's logic die. It merges the
 large photodiode's two gains, fills the plane that each row pair lacks along the best direction, corrects the small
 photodiode by column tables and a gain loop, and blends both into 20-bit linear pixels, one per cycle. It is one
-flat block, `alrescha`, on IHP SG13G2, with about 30,000 cells and six 512x64 SRAM macros.
+flat block, `alrescha`, on IHP SG13G2, with about 30,000 cells.
 
-![Routed layout](runs/routed.png)
+![Routed layout of revision B](runs/routed.png)
 
-This is revision B (ID 0x41480002), which lowers revision A's power by 22 clock gates and a tree sized to its load.
-Its base runs at 110 MHz, and the 115 and 120 MHz levels are timing ECO rounds on the base's routed database with its
-RTL, pins, outline, macros, flops and tree. `doc/` holds the Alrescha-HDR Specification, Interface, Integration Notes
-and Design Review.
+Revision B (ID 0x41480002) is the delivered design: six 512x64 SRAM macros, 22 clock gates, a base at 110 MHz, and
+115 and 120 MHz levels made by timing ECO rounds on the base's routed database. Revision C (ID 0x41480003, level
+`alrescha_c`) is a derivative for a smaller die: the same function, ports, register map and targets with three
+1024x64 macros, closed at 115 MHz by the flow itself (runs/routed-c.png). `doc/` holds the Alrescha-HDR
+Specification, Interface, Integration Notes and Design Review.
 
 ## Targets and results
 
