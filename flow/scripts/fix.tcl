@@ -102,6 +102,104 @@ foreach net [[ord::get_db_block] getNets] {
     puts [format "fix: %s drives %s with a %.2f ns edge, buffered" [[$driver getInst] getName] [$net getName] $worst]
     incr slow_nets
 }
+
+# Balance the pixel clock on the routed wires, on levels that hold macro clocks to a window
+# The far-load buffers above and the repairs after the tree move sinks by up to 0.3 ns against the tree's
+# estimates. Timing here is on the extracted wires, with the new nets estimated. Each leaf net's sinks that arrive
+# more than 0.55 ns before the latest get a buffer of the size that brings them nearest 0.5 ns before it, and a
+# macro that leads its latest capture flop by more than its window gets a buffer at its clock pin of the size that
+# centres it in the window.
+if {[llength $macro_capture_window] == 2} {
+    source [file dirname [info script]]/clock_balance.tcl
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_pins [get_pins [$inst getName]/A_CLK]
+        }
+    }
+    set sinks [concat [get_pins -quiet [all_registers -clock clk_pix -edge_triggered -clock_pins]] $macro_pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    set early [dict create]
+    foreach pin $sinks {
+        if {$pin in $macro_pins || [get_property $pin arrival_max_rise] >= $latest - 0.55} continue
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set balanced 0
+    dict for {net pins} $early {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $pins])}]] \
+            [ord::dbu_to_microns [expr {round($sum_y / [llength $pins])}]]]
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $location \
+            -buffer_name fix_skewbuf_$balanced -net_name fix_skewnet_$balanced
+        set buffer ""
+        foreach term [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set buffer [$term getInst]
+            }
+        }
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        set best sg13g2_buf_8
+        set best_error 1e30
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            set error [expr {abs($first - ($latest - 0.5))}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        puts [format "fix: %d sinks of %s on %s %s, now from %.3f ns against the latest %.3f ns" [llength $pins] $net \
+            [$buffer getName] $best [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $latest]
+        incr balanced
+    }
+    lassign $macro_capture_window late_limit early_limit
+    foreach pin $macro_pins {
+        set macro [file dirname [get_full_name $pin]]
+        set captures [capture_arrivals $macro]
+        set lead_last [expr {[tcl::mathfunc::max {*}$captures] - [get_property $pin arrival_max_rise]}]
+        if {$lead_last <= $early_limit - 0.01} continue
+        set centre [expr {([tcl::mathfunc::min {*}$captures] + [tcl::mathfunc::max {*}$captures] - $late_limit - $early_limit) / 2}]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 8000}]]] \
+            -buffer_name fix_macrobuf_$balanced -net_name fix_macronet_$balanced
+        set buffer ""
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set buffer [$term getInst]
+            }
+        }
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        set best sg13g2_buf_16
+        set best_error 1e30
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            set error [expr {abs([get_property $pin arrival_max_rise] - $centre)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        set captures [capture_arrivals $macro]
+        set arrival [get_property $pin arrival_max_rise]
+        puts [format "fix: %s clock on %s %s, leads its capture flops by %.3f to %.3f ns" $macro [$buffer getName] $best \
+            [expr {[tcl::mathfunc::min {*}$captures] - $arrival}] [expr {[tcl::mathfunc::max {*}$captures] - $arrival}]]
+        incr balanced
+    }
+}
+
 repair_design -slew_margin 15 -cap_margin 15
 eco_report repaired
 
