@@ -96,8 +96,9 @@ proc floorplan_regions {block} {
 set place_read_capture 1
 
 # Decoupling capacitance
-# The heaviest edge of the first routed run asked for 1.109 nF, against 1.082 nF inserted for revision B's target.
-set decap_target_pf 1160.0
+# The heaviest edge asked for 1.109 nF on the first routed run and 1.214 nF once the line store had its copy gates,
+# against 1.082 and 1.154 nF inserted. The flow lands about 1% under its target.
+set decap_target_pf 1280.0
 
 # Electrical fix
 # Macro input nets with an edge over 80% of the macro's 0.5952 ns slew limit at the slow corner get a buffer beside
