@@ -113,6 +113,8 @@ if {[llength $macro_capture_window] == 2} {
     source [file dirname [info script]]/clock_balance.tcl
     set block [ord::get_db_block]
     set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    # Sign-off holds a clock pin's edge to 150 ps at the typical corner, about 0.2 ns at the slow one.
+    set skew_buffer_slew 0.17
     set macro_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -151,8 +153,9 @@ if {[llength $macro_capture_window] == 2} {
         foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
             set error [expr {abs($first - ($latest - 0.5))}]
-            if {$error < $best_error} {
+            if {$slew <= $skew_buffer_slew && $error < $best_error} {
                 set best $size
                 set best_error $error
             }
@@ -168,7 +171,8 @@ if {[llength $macro_capture_window] == 2} {
         set captures [capture_arrivals $macro]
         set lead_last [expr {[tcl::mathfunc::max {*}$captures] - [get_property $pin arrival_max_rise]}]
         if {$lead_last <= $early_limit - 0.01} continue
-        set centre [expr {([tcl::mathfunc::min {*}$captures] + [tcl::mathfunc::max {*}$captures] - $late_limit - $early_limit) / 2}]
+        # Aim 0.07 ns inside the window's late end, since the routed check reads the macro about 0.05 ns later
+        # against its capture flops than these wires do.
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
@@ -185,7 +189,13 @@ if {[llength $macro_capture_window] == 2} {
         set best_error 1e30
         foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
-            set error [expr {abs([get_property $pin arrival_max_rise] - $centre)}]
+            set arrival [get_property $pin arrival_max_rise]
+            set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival}]
+            set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival}]
+            set error [expr {abs($lead - ($late_limit + 0.07))}]
+            if {$lead_last > $early_limit - 0.02} {
+                set error [expr {$error + 1.0}]
+            }
             if {$error < $best_error} {
                 set best $size
                 set best_error $error
