@@ -113,7 +113,9 @@ if {[llength $macro_capture_window] == 2} {
     source [file dirname [info script]]/clock_balance.tcl
     set block [ord::get_db_block]
     set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-    # Sign-off holds a clock pin's edge to 150 ps at the typical corner, about 0.2 ns at the slow one.
+    # Sign-off holds a clock pin's edge to 150 ps at the typical corner. The new nets are estimated here, and
+    # buf_1 and buf_2 at eight flops came out at 156 ps routed, so a skew buffer is buf_4 at the least.
+    set skew_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
     set skew_buffer_slew 0.17
     set macro_pins {}
     foreach inst [$block getInsts] {
@@ -150,7 +152,7 @@ if {[llength $macro_capture_window] == 2} {
         [[$buffer findITerm X] getNet] setSigType CLOCK
         set best sg13g2_buf_8
         set best_error 1e30
-        foreach size $sizes {
+        foreach size $skew_sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
             set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
