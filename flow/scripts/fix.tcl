@@ -170,11 +170,15 @@ if {[llength $macro_capture_window] == 2} {
     lassign $macro_capture_window late_limit early_limit
     foreach pin $macro_pins {
         set macro [file dirname [get_full_name $pin]]
+        # Judge the window as the routed clock check reads it, which puts the macro 0.049 and 0.053 ns later against
+        # its capture flops than these wires do (runs signoff-c-1 and signoff-c-2), and aim 0.05 ns inside its late end.
+        set offset 0.05
         set captures [capture_arrivals $macro]
-        set lead_last [expr {[tcl::mathfunc::max {*}$captures] - [get_property $pin arrival_max_rise]}]
-        if {$lead_last <= $early_limit - 0.01} continue
-        # Aim 0.07 ns inside the window's late end, since the routed check reads the macro about 0.05 ns later
-        # against its capture flops than these wires do.
+        set arrival [get_property $pin arrival_max_rise]
+        set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}]
+        set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]
+        # Only a macro clock too far ahead can be helped, by a buffer that delays it
+        if {$lead_last <= $early_limit - 0.02} continue
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
@@ -192,10 +196,10 @@ if {[llength $macro_capture_window] == 2} {
         foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set arrival [get_property $pin arrival_max_rise]
-            set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival}]
-            set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival}]
-            set error [expr {abs($lead - ($late_limit + 0.07))}]
-            if {$lead_last > $early_limit - 0.02} {
+            set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}]
+            set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]
+            set error [expr {abs($lead - ($late_limit + 0.05))}]
+            if {$lead_last > $early_limit - 0.01} {
                 set error [expr {$error + 1.0}]
             }
             if {$error < $best_error} {
@@ -206,8 +210,10 @@ if {[llength $macro_capture_window] == 2} {
         $buffer swapMaster [[ord::get_db] findMaster $best]
         set captures [capture_arrivals $macro]
         set arrival [get_property $pin arrival_max_rise]
-        puts [format "fix: %s clock on %s %s, leads its capture flops by %.3f to %.3f ns" $macro [$buffer getName] $best \
-            [expr {[tcl::mathfunc::min {*}$captures] - $arrival}] [expr {[tcl::mathfunc::max {*}$captures] - $arrival}]]
+        puts [format "fix: %s clock on %s %s, leads its capture flops by %.3f to %.3f ns, %.3f to %.3f as the check reads" \
+            $macro [$buffer getName] $best [expr {[tcl::mathfunc::min {*}$captures] - $arrival}] \
+            [expr {[tcl::mathfunc::max {*}$captures] - $arrival}] [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}] \
+            [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]]
         incr balanced
     }
 }
