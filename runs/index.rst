@@ -408,6 +408,24 @@ router's own markers unless the row says KLayout.
      - 0
      - 0
      - 1,343,920 um2 (59%)
+   * - signoff-c-1, revision C
+     - f8e91a1, c92fdb8, aad9b4d/b15e9e6
+     - three sign-offs at 115 MHz
+     - +0.230, +0.230, +0.059 ns
+     - 0
+     - +0.013 (flow), +0.101, +0.055 ns (fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - FAIL: power 42.48 mW; electrical (mask pin slew); clock-pin slew at typical
+   * - signoff-c-2, revision C
+     - 92529fa, 6686be1
+     - fourth and fifth sign-offs at 115 MHz
+     - +0.099 ns
+     - 0
+     - +0.054, +0.095 ns (fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - SIGNOFF PASS both; 38.96 mW; own clock check 6 ps outside the calibration macro's window
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
