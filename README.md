@@ -102,7 +102,7 @@ revision C in it.
   those flops spread over 0.13 ns against 0.07 ns on the tree's estimates, and the flow's wires and the check read
   the window about 0.05 ns apart. `make signoff-c` therefore exits 1, with `signoff` itself passing.
 - Revision C's top module is named `alrescha`, as the block's bench instantiates it; its GDS top cell has revision
-  B's name.
+  B's name. IHP's extra DRC rules, density and the decap reach were not run on revision C.
 - Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
   Revision C's draw has the same two (101, 107); tests/check_line_store_c.sh catches 101 on the line store alone.
 - 14 of 66 probed clock-gate faults escape both benches; they hold gates open and change power only.
