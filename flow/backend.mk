@@ -31,7 +31,7 @@ $(FLOW_DIR)/5_repaired.odb: $(FLOW_DIR)/post_route.stamp | $(FLOW_DIR)/5_route.o
 
 # Electrical fix on the repaired layout's own extraction
 $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/post_route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/fix.tcl eco/common.tcl eco/extract.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/fix.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_balance_routed.tcl eco/common.tcl eco/extract.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/fix.stamp | $(FLOW_DIR)/5_repaired.odb
 	IN_DB=$(FLOW_DIR)/5_repaired.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports/fix $(OPENROAD) flow/scripts/fix.tcl 2>&1 | tee $(FLOW_DIR)/fix.log

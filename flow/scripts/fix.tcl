@@ -106,13 +106,14 @@ foreach net [[ord::get_db_block] getNets] {
 # Balance the pixel clock on the routed wires, on levels that hold macro clocks to a window
 # The far-load buffers above and the repairs after the tree move sinks by up to 0.3 ns against the tree's
 # estimates. Timing here is on the extracted wires, with the new nets estimated. Each leaf net's sinks that arrive
-# more than 0.55 ns before the latest get a buffer of the size that brings them nearest 0.5 ns before it, and a
-# macro that leads its latest capture flop by more than its window gets a buffer at its clock pin of the size that
-# centres it in the window.
+# more than 0.55 ns before the latest get a buffer of the size that brings them nearest 0.5 ns before it. First each
+# macro's capture gates are levelled again, and last each macro's clock is placed in the middle of its window.
 if {[llength $macro_capture_window] == 2} {
     source [file dirname [info script]]/clock_balance.tcl
+    source [file dirname [info script]]/clock_balance_routed.tcl
     set block [ord::get_db_block]
     set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    level_capture_gates_routed 0.05 fix_capgate
     # Sign-off holds a clock pin's edge to 150 ps at the typical corner. The new nets are estimated here, and
     # buf_1 and buf_2 at eight flops came out at 156 ps routed, so a skew buffer is buf_4 at the least.
     set skew_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
@@ -168,17 +169,48 @@ if {[llength $macro_capture_window] == 2} {
         incr balanced
     }
     lassign $macro_capture_window late_limit early_limit
+    # Place each macro's clock at the middle of its window, as the routed clock check reads it. The check's
+    # extraction put the macro 0.00 to 0.05 ns later against its capture flops than these wires did (runs
+    # signoff-c-1 and signoff-c-2), so the aim is 0.025 ns earlier. The macro's own delay buffer nearest to it is
+    # sized first, which moves nothing else; a macro still too far ahead then gets a buffer at its clock pin.
+    set offset 0.025
+    # A macro clock pin's edge stays well inside sign-off's 150 ps at the typical corner (0.055 ns at the slow corner
+    # in the signed-off run)
+    set macro_clock_slew 0.12
     foreach pin $macro_pins {
         set macro [file dirname [get_full_name $pin]]
-        # Judge the window as the routed clock check reads it, which puts the macro 0.049 and 0.053 ns later against
-        # its capture flops than these wires do (runs signoff-c-1 and signoff-c-2), and aim 0.05 ns inside its late end.
-        set offset 0.05
         set captures [capture_arrivals $macro]
+        set first [tcl::mathfunc::min {*}$captures]
+        set last [tcl::mathfunc::max {*}$captures]
+        set aim [expr {(($first - $late_limit) + ($last - $early_limit)) / 2.0 - $offset}]
+        set before [get_property $pin arrival_max_rise]
+        set own {}
+        foreach buffer [delay_buffers_above $pin] {
+            if {[llength [sinks_below $buffer]] == 1} {
+                lappend own $buffer
+            }
+        }
+        if {$own ne {}} {
+            set buffer [lindex $own end]
+            set best [[$buffer getMaster] getName]
+            set best_error [expr {abs($before - $aim)}]
+            foreach size $sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                set arrival [get_property $pin arrival_max_rise]
+                set error [expr {abs($arrival - $aim)}]
+                if {[get_property $pin slew_max_rise] <= $macro_clock_slew && $error < $best_error} {
+                    set best $size
+                    set best_error $error
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $best]
+        }
         set arrival [get_property $pin arrival_max_rise]
-        set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}]
-        set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]
-        # Only a macro clock too far ahead can be helped, by a buffer that delays it
-        if {$lead_last <= $early_limit - 0.02} continue
+        puts [format "fix: %s clock %.3f ns (%.3f before, aim %.3f), capture flops %.3f to %.3f ns, leads them by %.3f to %.3f ns, %.3f to %.3f as the check reads" \
+            $macro $arrival $before $aim $first $last [expr {$first - $arrival}] [expr {$last - $arrival}] \
+            [expr {$first - $arrival - $offset}] [expr {$last - $arrival - $offset}]]
+        # Only a macro clock still too far ahead can be helped further, by a buffer that delays it
+        if {$last - $arrival - $offset <= $early_limit - 0.02} continue
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
@@ -196,10 +228,8 @@ if {[llength $macro_capture_window] == 2} {
         foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set arrival [get_property $pin arrival_max_rise]
-            set lead [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}]
-            set lead_last [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]
-            set error [expr {abs($lead - ($late_limit + 0.05))}]
-            if {$lead_last > $early_limit - 0.01} {
+            set error [expr {abs($arrival - $aim)}]
+            if {[get_property $pin slew_max_rise] > $macro_clock_slew} {
                 set error [expr {$error + 1.0}]
             }
             if {$error < $best_error} {
@@ -208,12 +238,10 @@ if {[llength $macro_capture_window] == 2} {
             }
         }
         $buffer swapMaster [[ord::get_db] findMaster $best]
-        set captures [capture_arrivals $macro]
         set arrival [get_property $pin arrival_max_rise]
-        puts [format "fix: %s clock on %s %s, leads its capture flops by %.3f to %.3f ns, %.3f to %.3f as the check reads" \
-            $macro [$buffer getName] $best [expr {[tcl::mathfunc::min {*}$captures] - $arrival}] \
-            [expr {[tcl::mathfunc::max {*}$captures] - $arrival}] [expr {[tcl::mathfunc::min {*}$captures] - $arrival - $offset}] \
-            [expr {[tcl::mathfunc::max {*}$captures] - $arrival - $offset}]]
+        puts [format "fix: %s clock on %s %s, %.3f ns, leads its capture flops by %.3f to %.3f ns, %.3f to %.3f as the check reads" \
+            $macro [$buffer getName] $best $arrival [expr {$first - $arrival}] [expr {$last - $arrival}] \
+            [expr {$first - $arrival - $offset}] [expr {$last - $arrival - $offset}]]
         incr balanced
     }
 }
