@@ -426,6 +426,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - SIGNOFF PASS both; 38.96 mW; own clock check 6 ps outside the calibration macro's window
+   * - signoff-c-3, revision C
+     - 8661480
+     - sixth sign-off at 115 MHz, capture gates levelled and macro clocks centred in the fix stage
+     - +0.099 ns
+     - 0
+     - +0.061 ns (fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - SIGNOFF PASS; 38.99 mW; every own check passes, calibration macro 0.042 to 0.141 ns ahead
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
