@@ -380,7 +380,9 @@ the derivative with three 1024x64 macros on a smaller die.
      - The budget is restated. From the first run the tree brings each macro's clock no later than its capture
        flops' and at most 0.2 ns earlier, and the capture flops stand beside the pins.
      - read capture placement (flow/scripts/read_capture.tcl); macro read paths in runs placement-c-1 and route-c-1;
-       the clock check's macro window (make check-clock at alrescha_c), runs signoff-c-1 and signoff-c-2
+       the clock check's macro window (make check-clock at alrescha_c), runs signoff-c-1 and signoff-c-2 (a 6 ps
+       miss on the calibration macro) and signoff-c-3 (the fix stage levels the capture gates on routed wires; every
+       macro inside its window)
    * - C6
      - With revision B's south pin range scaled to the smaller die, the register and test pins fall at x = 1613 to
        1927 um, while a calibration macro east of the centre covers 975 to 1759 um. About 45 pins then lie in the die

@@ -811,3 +811,11 @@ Clocks
 
 `clk_pix` runs at 115 MHz (8.6957 ns) with 3% setup uncertainty (0.261 ns) and 50 ps hold uncertainty, so that one
 part serves both frame rates. `clk_reg` runs at 24 MHz and the scan shift clock at 25 MHz, as in revision B.
+
+The tree levels each macro's capture gates and brings the macro's clock into its window on estimated wires. Routed,
+those estimates can move by 0.1 ns: in run signoff-c-2 the calibration macro's host capture gate came out 0.09 ns
+ahead of its two table gates, which left the macro 0.07 ns of its window, and it missed by 6 ps. The electrical fix
+stage after routing (``flow/scripts/fix.tcl``, with ``flow/scripts/clock_balance_routed.tcl``) therefore levels the
+capture gates again on the extracted wires and sets each macro's clock to the middle of its window, by the size of
+the macro's own delay buffer or by a buffer at its clock pin (run signoff-c-3: the calibration macro 0.042 to 0.141 ns
+ahead of its capture flops at the slow corner, the line-store macros 0.064 to 0.097 ns).

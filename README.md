@@ -16,23 +16,23 @@ Specification, Interface, Integration Notes and Design Review.
 ## Targets and results
 
 Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated by release
-2.2's run release-6 at commit 98786cb from an empty build folder. Revision C's come from its fifth sign-off (run
-signoff-c-2, commit 6686be1) in a clean clone. Each level is one flat block, so its own timing is the
+2.2's run release-6 at commit 98786cb from an empty build folder. Revision C's come from its sixth sign-off (run
+signoff-c-3, commit 8661480) in a clean clone. Each level is one flat block, so its own timing is the
 flat timing. SRAM figures rest on the kit's Liberty views of the macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | PASS (signoff-c-2); own clock check misses by 6 ps |
-| Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.96 mW |
+| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | PASS (signoff-c-3) |
+| Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.99 mW |
 | Setup, slow (1.08 V, 125 C, 5% OCV) | met | +0.236 ns | +0.118 ns | +0.044 ns | +0.099 ns |
-| Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.230 ns |
-| Hold, fast and slow | met | +0.085, +0.239 ns | +0.085, +0.239 ns | +0.078, +0.246 ns | +0.095, +0.301 ns |
-| Shift at 25 MHz, setup and hold | met | +6.094, +0.035 ns | +6.094, +0.034 ns | +6.043, +0.034 ns | +5.372, +0.061 ns |
-| Placed cells, without fill and decap | about 30,000 logic cells | 38,983 | 38,989 | 38,997 | 38,242 |
+| Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.228 ns |
+| Hold, fast and slow | met | +0.085, +0.239 ns | +0.085, +0.239 ns | +0.078, +0.246 ns | +0.061, +0.175 ns |
+| Shift at 25 MHz, setup and hold | met | +6.094, +0.035 ns | +6.094, +0.034 ns | +6.043, +0.034 ns | +5.374, +0.061 ns |
+| Placed cells, without fill and decap | about 30,000 logic cells | 38,983 | 38,989 | 38,997 | 38,250 |
 | ECO cells touched from the base | at most 4% | | 67 (0.17%) | 523 (1.36%) | none, closed by the flow |
 | `clk_pix` insertion, slow and fast | 2.7 ns | 2.492, 1.065 ns | 2.493, 1.065 ns | 2.487, 1.066 ns | 2.578, 1.069 ns |
-| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | 0.501, 0.233 ns | 0.492, 0.232 ns | 0.563, 0.227 ns |
-| Macro clock ahead of its capture flops | 0 to 0.2 ns (revision C) | | | | line store 0.064 to 0.097 ns; calibration 0.078 to 0.206 ns |
+| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | 0.501, 0.233 ns | 0.492, 0.232 ns | 0.564, 0.227 ns |
+| Macro clock ahead of its capture flops | 0 to 0.2 ns (revision C) | | | | line store 0.064 to 0.097 ns; calibration 0.042 to 0.141 ns |
 | Decap | heaviest edge, at least 1.061 nF | 1.082 nF, 1.066 nF needed | the same cells | the same cells, 1.003 nF needed | 1.256 nF, 1.234 nF needed |
 | Spare cells | near 1% | 400 in 40 clusters | the same | the same, all 520 cells unchanged | 400 in 40 clusters |
 | Utilization | 53% at floorplan | 52.4% at floorplan, 57.5% routed | 57.5% routed | 57.6% routed | 53.1% at floorplan, 58.9% routed |
@@ -97,10 +97,9 @@ revision C in it.
 - Release 3.0 (revision C with revision B unchanged, one `make signoff` from an empty folder) is not yet made.
   Revision B's netlist and 16 DEFs were rebuilt equal to release 2.2's at 4fb0cc2 (revision-c-1); later commits
   touch its scripts only by settings that it leaves empty.
-- Revision C's clock check fails on the calibration macro alone: its clock leads its 192 capture flops by 0.078
-  to 0.206 ns, 6 ps beyond the 0.2 ns window, at the slow corner (signoff-c-2, after five routed runs). Routed,
-  those flops spread over 0.13 ns against 0.07 ns on the tree's estimates, and the flow's wires and the check read
-  the window about 0.05 ns apart. `make signoff-c` therefore exits 1, with `signoff` itself passing.
+- Revision C's macro clock window holds with 0.04 ns to spare (calibration macro, signoff-c-3): the fix stage
+  reads the window on estimates for its new nets, and routed, the calibration capture flops spread 0.10 ns against
+  its 0.04 ns. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
 - Revision C's top module is named `alrescha`, as the block's bench instantiates it; its GDS top cell has revision
   B's name. IHP's extra DRC rules, density and the decap reach were not run on revision C.
 - Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
