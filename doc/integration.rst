@@ -521,6 +521,8 @@ Other configurations and scripts are run by hand:
   ``signoff/alrescha_eco120_extra_drc.toml`` run IHP's extra DRC rules on each revision, which takes about half an
   hour each (run drc-extra-4).
 - ``signoff/alrescha_density.toml`` runs the density rules, which fail on the unfilled block.
+- ``signoff/alrescha_c_extra_drc.toml`` and ``signoff/alrescha_c_density.toml`` do the same on revision C (run
+  checks-c-1: extra rules clean in about 40 minutes, density failing as on revision B).
 - ``scripts/clock_tree_power.sh`` gives the clock tree and the registers by power from a routed database and its
   power run.
 - ``scripts/heavy_edge.sh`` gives the decap that the heaviest video edge needs. ``make signoff`` runs it at each

@@ -435,6 +435,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - SIGNOFF PASS; 38.99 mW; every own check passes, calibration macro 0.042 to 0.141 ns ahead
+   * - checks-c-1, revision C
+     - signoff-c-3 layout (8661480)
+     - IHP's extra DRC rules, density rules, decap reach
+     -
+     -
+     -
+     -
+     - 0 (KLayout, 862 rules); density: 12 minimum-density rules fail (no fill)
+     - decap reach 0.352 ns against 1.32 ns
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -101,14 +101,15 @@ revision C in it.
   reads the window on estimates for its new nets, and routed, the calibration capture flops spread 0.10 ns against
   its 0.04 ns. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
 - Revision C's top module is named `alrescha`, as the block's bench instantiates it; its GDS top cell has revision
-  B's name. IHP's extra DRC rules, density and the decap reach were not run on revision C.
+  B's name. On revision C, IHP's extra rules pass and the decap reach is 0.352 ns against 1.32 ns (checks-c-1).
 - Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
   Revision C's draw has the same two (101, 107); tests/check_line_store_c.sh catches 101 on the line store alone.
 - 14 of 66 probed clock-gate faults escape both benches; they hold gates open and change power only.
 - The tree builder balances on estimates; `make check-clock` gives the routed figures, with late-derated arrivals
   at both ends of the skew and the spare flops among the sinks.
 - Power leaves out glitch power and rests on the bench's one workload. IR drop assumes the die's straps.
-- Density rules fail on the unfilled block (the die fills it). IHP's extra rules pass at all levels (drc-extra-4).
+- Density rules fail on the unfilled block (the die fills it), on both revisions (drc-extra-1, checks-c-1). IHP's
+  extra rules pass at all levels (drc-extra-4, checks-c-1).
 - Decap capacitance is a typical-corner estimate. Its reach passes revision B's 1.33 ns window with 0.2 ns to spare
   at all three levels (decap-reach-2, -3) and would miss revision A's 1.11 ns.
 - At 120 MHz the margin is +0.044 ns; sizing estimates came out up to 0.28 ns off after routing, and
