@@ -546,7 +546,8 @@ Rebuilding a release
 --------------------
 
 Each release is rebuilt from its commit in a clean folder with ``build/`` empty or missing, by ``make signoff`` and
-the release bars that the README, section Releases, lists. At release 1.2 (``git checkout 981815b``) the command
+the release bars that the README, section Releases, lists. From release 3.0 the bars include
+``signoff run signoff/alrescha_c.toml --release --out build/signoff/release_alrescha_c``. At release 1.2 (``git checkout 981815b``) the command
 ``make signoff`` builds and signs off four levels, the two of release 1.1 and their metal revisions, and the release
 bars add::
 
@@ -564,8 +565,9 @@ flag in its RTL and leaves all 400 spare cells free.
 Open points
 -----------
 
-- IHP's extra DRC rules are not part of either revision's sign-off, because they take about an hour on this die.
-  They ran once on each revision of release 1.0 (run drc-extra-1) and of release 1.1 (run drc-extra-2).
+- IHP's extra DRC rules are not part of any level's sign-off, because they take about an hour on this die.
+  They ran once on each revision of release 1.0 (run drc-extra-1) and of release 1.1 (run drc-extra-2), on revision
+  B's three levels (run drc-extra-4) and on revision C (run checks-c-1).
 - The decap's capacitance is an estimate (Alrescha-HDR Specification, section Decoupling capacitance). The block's
   decap covers its own switching at the clock edge only.
 - The density rules fail on the block alone, which has no fill (see What the die provides over the block).

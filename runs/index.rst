@@ -372,6 +372,15 @@ router's own markers unless the row says KLayout.
      - 0
      - 0 (KLayout, main rules)
      - one make signoff on an empty folder; 16 DEFs equal to release-5
+   * - release-7, revisions B and C
+     - 1645212
+     - sign-off, every ECO round and release bars, revision B at 110, 115 and 120 MHz, revision C at 115 MHz
+     - +0.236, +0.118, +0.044; +0.099 ns
+     - 0
+     - +0.034; +0.061 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - one make signoff on an empty folder; revision B's 16 DEFs equal to release-6, revision C's to signoff-c-3
    * - revision-c-rtl-1, revision C
      - 8f52e7f
      - locked bench on the RTL, and with the copy register or the tables' interleave undone

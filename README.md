@@ -16,9 +16,10 @@ Specification, Interface, Integration Notes and Design Review.
 ## Targets and results
 
 Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated by release
-2.2's run release-6 at commit 98786cb from an empty build folder. Revision C's come from its sixth sign-off (run
-signoff-c-3, commit 8661480) in a clean clone. Each level is one flat block, so its own timing is the
-flat timing. SRAM figures rest on the kit's Liberty views of the macros.
+2.2's run release-6 at commit 98786cb and release 3.0's run release-7 at commit 1645212 from an empty build folder.
+Revision C's come from its sixth sign-off (run signoff-c-3, commit 8661480) in a clean clone, repeated by
+release-7. Each level is one flat block, so its own timing is the flat timing. SRAM figures rest on the kit's
+Liberty views of the macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
@@ -77,8 +78,8 @@ checking.
 
 Each release is named by its commit. To rebuild one, check out the commit into a clean folder with `build/` empty or
 missing, run `make signoff`, then `signoff run signoff/LEVEL.toml --release --out build/signoff/release_LEVEL` for
-each level of the release (`alrescha`, `alrescha_eco115`, and `alrescha_eco120` from 2.1; release 1.2 adds its metal
-revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, give).
+each level of the release (`alrescha`, `alrescha_eco115`, and `alrescha_eco120` from 2.1, and `alrescha_c` from 3.0;
+release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, give).
 
 | Release | Commit | Content | Record |
 |---|---|---|---|
@@ -88,15 +89,10 @@ revisions, as the Alrescha-HDR Integration Notes, section Rebuilding a release, 
 | 2.0 | 5283fc7 | revision B at 110 and 115 MHz (ID 0x41480002) | release-4 |
 | 2.1 | 2341fe6 | revision B at 110, 115 and 120 MHz | release-5 |
 | 2.2 | 98786cb | 2.1 with every ECO round signed off and proved equivalent | release-6 |
-
-Release 3.0, which adds revision C, has not been made: no `make signoff` from an empty folder has run with
-revision C in it.
+| 3.0 | 1645212 | 2.2 unchanged, and revision C at 115 MHz (ID 0x41480003) | release-7 |
 
 ## Open items
 
-- Release 3.0 (revision C with revision B unchanged, one `make signoff` from an empty folder) is not yet made.
-  Revision B's netlist and 16 DEFs were rebuilt equal to release 2.2's at 4fb0cc2 (revision-c-1); later commits
-  touch its scripts only by settings that it leaves empty.
 - Revision C's macro clock window holds with 0.04 ns to spare (calibration macro, signoff-c-3): the fix stage
   reads the window on estimates for its new nets, and routed, the calibration capture flops spread 0.10 ns against
   its 0.04 ns. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
