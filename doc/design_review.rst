@@ -405,4 +405,5 @@ the derivative with three 1024x64 macros on a smaller die.
      - low
      - Revision C is added beside the delivered revision B, which does not change. Its documents present it as a
        derivative of the block and tie it to no customer request.
-     - revision B's three levels signed off unchanged in the release run
+     - revision B's three levels signed off unchanged in the release run (run release-7: revision B's 16 DEFs equal
+       to release 2.2's)

@@ -94,8 +94,10 @@ release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, sec
 ## Open items
 
 - Revision C's macro clock window holds with 0.04 ns to spare (calibration macro, signoff-c-3): the fix stage
-  reads the window on estimates for its new nets, and routed, the calibration capture flops spread 0.10 ns against
-  its 0.04 ns. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
+  reads the window with its new nets estimated, and routed, the calibration capture flops spread 0.10 ns against
+  0.04 ns in its reading. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
+- The hand-off Liberty views are written with the SDC's `set_driving_cell` on the inputs, so each input arc may
+  carry the driver's delay; not measured against flat timing here.
 - Revision C's top module is named `alrescha`, as the block's bench instantiates it; its GDS top cell has revision
   B's name. On revision C, IHP's extra rules pass and the decap reach is 0.352 ns against 1.32 ns (checks-c-1).
 - Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
