@@ -9,6 +9,10 @@ FLOW_DIR := build/flow
 SYNTH_RESULTS := $(SYNTH_DIR)/results/ihp-sg13g2/alrescha/base
 SYNTH_REPORTS := $(SYNTH_DIR)/reports/ihp-sg13g2/alrescha/base
 SYNTH_CONFIG := flow/synth/config.mk
+# Recipes call make through SUBMAKE, never $(MAKE) by name: make -n runs every recipe line that names $(MAKE), and
+# the sign-off targets' lines also run signoff. With SUBMAKE, `make -n signoff` prints the sub-makes and runs none.
+# The sub-makes then get no share of a parent's -j jobserver; the flow is run without -j.
+SUBMAKE = $(MAKE)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG)
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MACRO_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -155,11 +159,11 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 signoff:
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory signoff-c > build/signoff/signoff-c.log 2>&1 & c_job=$$!; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco120 || status=1; \
-	$(MAKE) --no-print-directory signoff-rounds || status=1; \
+	$(SUBMAKE) --no-print-directory signoff-c > build/signoff/signoff-c.log 2>&1 & c_job=$$!; \
+	$(SUBMAKE) --no-print-directory signoff-base || status=1; \
+	$(SUBMAKE) --no-print-directory signoff-eco || status=1; \
+	$(SUBMAKE) --no-print-directory signoff-eco120 || status=1; \
+	$(SUBMAKE) --no-print-directory signoff-rounds || status=1; \
 	wait $$c_job || status=1; \
 	cat build/signoff/signoff-c.log; \
 	exit $$status
@@ -167,15 +171,18 @@ signoff:
 signoff-base: gds views
 	status=0; \
 	signoff run signoff/alrescha.toml $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan ROUTED_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-floorplan test-check-floorplan ROUTED_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	scripts/heavy_edge.sh $(FLOW_DIR)/6_final.odb $(SIGNOFF_OUT) || status=1; \
 	tests/heavy_edge_bad.sh $(FLOW_DIR)/6_final.odb $(SIGNOFF_OUT) build/heavy_edge_bad || status=1; \
-	$(MAKE) --no-print-directory check-scan test-check-scan check-clock-gate || status=1; \
+	$(SUBMAKE) --no-print-directory check-scan test-check-scan check-clock-gate || status=1; \
 	NETLIST=$(SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(SIGNOFF_OUT)/layout/final.v || status=1; \
-	$(MAKE) --no-print-directory check-sdc-period test-check-sdc-period || status=1; \
+	$(SUBMAKE) --no-print-directory check-sdc-period test-check-sdc-period || status=1; \
 	scripts/check_sdc_period.sh handoff $(VIEW_DIR)/alrescha_func.sdc 9.0909 || status=1; \
+	scripts/model_views.py check --views $(VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha \
+	    --report build/model_check/alrescha.txt || status=1; \
+	tests/model_views_bad.sh $(FLOW_DIR)/6_final.odb $(VIEW_DIR) || status=1; \
 	exit $$status
 
 # The spare plan is judged on the base's placement: the rounds hold the spares, and the tree, repair and hold
@@ -183,12 +190,14 @@ signoff-base: gds views
 signoff-eco: eco eco-views
 	status=0; \
 	signoff run signoff/alrescha_eco115.toml $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory check-frozen-cells test-check-frozen-cells || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb SCAN_LEVEL=eco115 || status=1; \
-	$(MAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-frozen-cells test-check-frozen-cells || status=1; \
+	$(SUBMAKE) --no-print-directory check-clock CLOCK_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-scan SCAN_DB=$(ECO_DIR)/final/6_final.odb SCAN_LEVEL=eco115 || status=1; \
+	$(SUBMAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO_DIR)/final/6_final.odb || status=1; \
 	scripts/heavy_edge.sh $(ECO_DIR)/final/6_final.odb $(ECO_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(ECO_SIGNOFF_OUT)/layout/final.v || status=1; \
 	scripts/check_sdc_period.sh handoff $(ECO_VIEW_DIR)/alrescha_func.sdc 8.6957 || status=1; \
+	scripts/model_views.py check --views $(ECO_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha_eco115 \
+	    --report build/model_check/alrescha_eco115.txt || status=1; \
 	exit $$status

@@ -46,17 +46,19 @@ $(eval $(call eco120_round,round6,$(ECO120_DIR)/round5.stamp,$(ECO120_DIR)/round
 eco120-views: $(ECO120_VIEW_DIR)/views.done
 
 $(ECO120_VIEW_DIR)/views.stamp: $(ECO120_DIR)/$(ECO120_LAST).stamp FORCE
-	@scripts/stamp.sh $@ $(ECO120_DIR)/$(ECO120_LAST).stamp flow/scripts/views.tcl
+	@scripts/stamp.sh $@ $(ECO120_DIR)/$(ECO120_LAST).stamp flow/scripts/views.tcl scripts/model_views.py scripts/port_arcs.tcl
 
 $(ECO120_VIEW_DIR)/views.done: $(ECO120_VIEW_DIR)/views.stamp | $(ECO120_DIR)/$(ECO120_LAST)/6_final.gds
 	rm -f $@
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_SDC=flow/constraints/alrescha_eco120_func.sdc IN_DB=$(ECO120_DIR)/final/6_final.odb \
+	    VIEW_CORNER=$$corner VIEW_MODEL_DIR=$(ECO120_VIEW_DIR)_work VIEW_SDC=flow/constraints/alrescha_eco120_func.sdc IN_DB=$(ECO120_DIR)/final/6_final.odb \
 	        VIEW_DIR=$(ECO120_VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO120_VIEW_DIR)/views_$$corner.log || exit 1; \
 	done
 	VIEW_CORNER=slow VIEW_MODE=shift IN_DB=$(ECO120_DIR)/final/6_final.odb VIEW_DIR=$(ECO120_VIEW_DIR) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO120_VIEW_DIR)/views_shift.log
 	cp $(ECO120_DIR)/final/6_final.gds $(ECO120_VIEW_DIR)/alrescha.gds
+	scripts/model_views.py ocv --views $(ECO120_VIEW_DIR) --nominal $(ECO120_VIEW_DIR)_work --cell alrescha --macro $(MACRO_NAME) \
+	    2>&1 | tee $(ECO120_VIEW_DIR)_work/model_ocv.log
 	touch $@
 
 # Cells that the rounds from the base changed
@@ -70,14 +72,16 @@ ECO120_SIGNOFF_OUT := build/signoff/alrescha_eco120
 signoff-eco120: eco120 eco120-views
 	status=0; \
 	signoff run signoff/alrescha_eco120.toml $(RECORD) || status=1; \
-	$(MAKE) --no-print-directory check-frozen-cells test-check-frozen-cells FROZEN_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO120_DIR)/final/6_final.odb SCAN_LEVEL=eco120 || status=1; \
-	$(MAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-frozen-cells test-check-frozen-cells FROZEN_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-clock CLOCK_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
+	$(SUBMAKE) --no-print-directory check-scan SCAN_DB=$(ECO120_DIR)/final/6_final.odb SCAN_LEVEL=eco120 || status=1; \
+	$(SUBMAKE) --no-print-directory check-floorplan ROUTED_DB=$(ECO120_DIR)/final/6_final.odb || status=1; \
 	scripts/heavy_edge.sh $(ECO120_DIR)/final/6_final.odb $(ECO120_SIGNOFF_OUT) || status=1; \
 	NETLIST=$(ECO120_SIGNOFF_OUT)/layout/final.v LIBERTY="$(KIT_LIBERTY)" sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	scripts/check_reset_x.sh $(ECO120_SIGNOFF_OUT)/layout/final.v || status=1; \
 	scripts/check_sdc_period.sh handoff $(ECO120_VIEW_DIR)/alrescha_func.sdc 8.3333 || status=1; \
+	scripts/model_views.py check --views $(ECO120_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha_eco120 \
+	    --report build/model_check/alrescha_eco120.txt || status=1; \
 	exit $$status
 $(eval $(call eco120_round,round7,$(ECO120_DIR)/round6.stamp,$(ECO120_DIR)/round6/6_final.gds))
 $(eval $(call eco120_round,round8,$(ECO120_DIR)/round7.stamp,$(ECO120_DIR)/round7/6_final.gds))

@@ -9,7 +9,11 @@ C_RTL := rtl/alr_sync.sv rtl/alr_reset_sync.sv rtl/alr_clock_gate.sv rtl/revisio
     rtl/alr_blend.sv rtl/alr_pixel_out.sv rtl/alr_regs.sv rtl/revision_c/alrescha.sv
 C_FLOW_DIR := build/c/flow
 C_SYNTH_DIR := build/c/synth
-C_VIEW_DIR := build/views/c
+# The views of the signed-off layout, whose cell is alrescha as the locked bench's top, and the hand-off views,
+# named alrescha_c (scripts/rename_views.py), so that a library can hold both revisions
+C_VIEW_DIR := build/c/views
+C_HANDOFF_DIR := build/views/c
+C_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 C_SIGNOFF_OUT := build/signoff/alrescha_c
 C_MAKE := $(MAKE) --no-print-directory ALR_LEVEL=c MACRO_NAME=RM_IHPSG13_1P_1024x64_c2_bm_bist \
     SYNTH_CONFIG=flow/synth/alrescha_c.mk 'ALR_RTL=$(abspath $(C_RTL))' \
@@ -48,6 +52,8 @@ c-gds:
 
 c-views:
 	$(C_MAKE) views
+	rm -rf $(C_HANDOFF_DIR)
+	scripts/rename_views.py rename --from $(C_VIEW_DIR) --old alrescha --to $(C_HANDOFF_DIR) --new alrescha_c
 
 c-check-floorplan:
 	$(C_MAKE) check-floorplan
@@ -58,11 +64,16 @@ c-check-constraints:
 # Sign-off of revision C: signoff in full and every own check of the base level
 C_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 signoff-c:
-	$(C_MAKE) gds views
+	$(C_MAKE) gds
+	$(SUBMAKE) --no-print-directory c-views
 	status=0; \
 	signoff run signoff/alrescha_c.toml $(RECORD) || status=1; \
+	cmp $(C_FLOW_DIR)/6_final.gds $(C_VIEW_DIR)/alrescha.gds || status=1; \
+	scripts/rename_views.py check --from $(C_VIEW_DIR) --old alrescha --to $(C_HANDOFF_DIR) --new alrescha_c || status=1; \
+	scripts/model_views.py check --views $(C_HANDOFF_DIR) --cell alrescha_c --macro $(C_MACRO) --level alrescha_c \
+	    --report build/model_check/alrescha_c.txt || status=1; \
 	$(C_MAKE) check-clock CLOCK_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory c-test-check-clock THREADS=4 || status=1; \
+	$(SUBMAKE) --no-print-directory c-test-check-clock THREADS=4 || status=1; \
 	$(C_MAKE) check-floorplan ROUTED_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
 	tests/check_floorplan_c_bad.sh $(C_FLOW_DIR) || status=1; \
 	tests/check_line_store_c.sh || status=1; \
@@ -72,7 +83,7 @@ signoff-c:
 	    sta -no_splash -exit scripts/check_macro_reset.tcl || status=1; \
 	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist XCHECK_DIR=build/c/xcheck scripts/check_reset_x.sh $(C_SIGNOFF_OUT)/layout/final.v || status=1; \
 	ALR_LEVEL=c scripts/check_sdc_period.sh source $(C_FLOW_DIR)/place.odb flow/constraints/alrescha_c_func.sdc 8.6957 || status=1; \
-	ALR_LEVEL=c scripts/check_sdc_period.sh handoff $(C_VIEW_DIR)/alrescha_func.sdc 8.6957 || status=1; \
+	ALR_LEVEL=c scripts/check_sdc_period.sh handoff $(C_HANDOFF_DIR)/alrescha_c_func.sdc 8.6957 || status=1; \
 	exit $$status
 
 # The clock check must fail when a macro's clock leaves the window before its capture flops

@@ -17,7 +17,7 @@ signoff-rounds: eco eco120
 	status=0; \
 	ROUND_JOBS=$(ROUND_JOBS) ROUND_THREADS=$(ROUND_THREADS) RECORD=$(RECORD) scripts/signoff_rounds.sh $(ROUND_SIGNOFF_DIR) \
 	    $(addprefix alrescha_eco115:,$(ECO115_EARLY_ROUNDS)) $(addprefix alrescha_eco120:,$(ECO120_EARLY_ROUNDS)) || status=1; \
-	$(MAKE) --no-print-directory round-tables || status=1; \
+	$(SUBMAKE) --no-print-directory round-tables || status=1; \
 	exit $$status
 
 # The round tables from the reports, without running anything

@@ -64,6 +64,10 @@ step test-macro-reset tests/check_macro_reset_bad.sh $netlist
 step reset-x scripts/check_reset_x.sh $netlist
 step test-reset-x tests/check_reset_x_bad.sh $netlist
 
+# Hand-off views: the rename check and the model check's SDC reading on small inputs made by the tests
+step test-rename-views tests/rename_views_bad.sh build/ci/rename_views_bad
+step test-model-views-sdc tests/model_views_sdc_bad.sh build/ci/model_views_sdc_bad
+
 # Revision C: bench, flow through placement with its checks, and the early sign-off
 step function-c signoff_step signoff/alrescha_c.toml build/ci/function_c --only lock,design,bench
 step line-store-c tests/check_line_store_c.sh build/ci/line_store_c
