@@ -46,6 +46,11 @@ files of two revisions.
      - ``make eco120-views``
      - build/views/eco120
 
+Revision C (ID 0x41480003) is a derivative for a smaller die, with the same function, ports, register map and
+targets, three RM_IHPSG13_1P_1024x64_c2_bm_bist macros and an outline of 1953.60 x 1217.16 um. It runs at 115 MHz
+(8.6957 ns), closed by the flow itself, and is built by ``make c-views`` into ``build/views/c``. Its delivered cell
+is ``alrescha_c`` (section Views); revision B's is ``alrescha`` at all three speeds.
+
 The 115 MHz revision is built on the base revision's routed database and reads the base revision's sign-off
 parasitics, so it can only be built after that sign-off. The 120 MHz revision starts from the 115 MHz revision's last
 round and extracts each layout itself. ``make signoff`` builds the three revisions and their views in that order. Revision B's sign-off figures are in the README, section Targets and results.
@@ -286,7 +291,15 @@ Timing budgets of the scan ports are in the Alrescha-HDR Specification, section 
 Views
 -----
 
-Each views folder holds the following files.
+Revision B's three levels and revision C each have a views folder. Every text view is written from the level's
+signed-off routed database, one OpenROAD session a corner (``flow/scripts/views.tcl``), and the GDS is the signed-off
+layout. Use the views of the revision and level that your die takes, and never mix the files of two of them.
+
+Views of revision B
+~~~~~~~~~~~~~~~~~~~
+
+The cell is ``alrescha`` at all three levels, in ``build/views/base``, ``build/views/eco115`` and
+``build/views/eco120``.
 
 .. list-table::
    :header-rows: 1
@@ -294,24 +307,46 @@ Each views folder holds the following files.
    * - File
      - View
    * - alrescha.gds
-     - layout
+     - layout, top cell ``alrescha``
    * - alrescha.lef
-     - abstract, with pins, supply straps and obstructions
+     - abstract, ``MACRO alrescha``, with pins, supply straps and obstructions
+   * - alrescha.def
+     - the routed layout, ``DESIGN alrescha``
    * - alrescha.v
-     - netlist with scan chains and spare cells, without fill cells; decap cells appear as instances without ports
+     - netlist, module ``alrescha``, with scan chains and spare cells, without fill cells; decap cells appear as
+       instances without ports
    * - alrescha_slow.lib, alrescha_typ.lib, alrescha_fast.lib
-     - timing models, one per corner
+     - timing models, one per corner: library ``alrescha_CORNER``, cell ``alrescha``
    * - alrescha_slow.spef, alrescha_typ.spef, alrescha_fast.spef
-     - parasitics, one per corner
+     - parasitics, one per corner, ``*DESIGN "alrescha"``
    * - alrescha_func.sdc, alrescha_shift.sdc
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode, ``current_design alrescha``
    * - alrescha_spares.csv
      - the spare cells and their tie cells: instance, cell, role (spare, tie, or used by a metal revision), place,
        orientation, cluster, region and use
 
-The timing models and the functional SDC are written without the ports' driving cell, because a model counts that
-cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. Each ECO
-revision's functional SDC is at its own period, and the three revisions share the same scan shift constraints.
+Views of revision C
+~~~~~~~~~~~~~~~~~~~
+
+The delivered cell is ``alrescha_c``, so that one library holds both revisions and a die moved from one to the other
+changes the cell's name. The views are in ``build/views/c``: ``alrescha_c.gds`` (top cell ``alrescha_c``),
+``alrescha_c.lef`` (``MACRO alrescha_c``), ``alrescha_c.def`` and the three ``alrescha_c_CORNER.spef``
+(design ``alrescha_c``), ``alrescha_c.v`` (module ``alrescha_c``), ``alrescha_c_slow.lib``, ``alrescha_c_typ.lib`` and
+``alrescha_c_fast.lib`` (library ``alrescha_c_CORNER``, cell ``alrescha_c``), ``alrescha_c_func.sdc`` and
+``alrescha_c_shift.sdc`` (``current_design alrescha_c``) and ``alrescha_c_spares.csv``, each as revision B's file of
+that kind. The ports, pin names and corners are revision B's; the outline is 1953.60 x 1217.16 um.
+
+Revision C's RTL and its signed-off layout keep the module name ``alrescha``, which the block's bench instantiates
+and ``signoff`` times. ``make c-views`` writes that layout's views into ``build/c/views`` and copies them under the
+new name (``scripts/rename_views.py rename``): the GDS top cell by KLayout, and in the text views only the places that
+name the cell (LEF ``MACRO``, ``FOREIGN`` and ``END``, the netlist's module, DEF and SPEF ``DESIGN``, the SDCs'
+``current_design``, the Liberty library, cell and heading, the spare list's heading). ``make signoff-c`` checks the
+result (``scripts/rename_views.py check``): each text view has as many lines as the view before the rename, and every
+line that differs differs in the name only; the GDS has one top cell ``alrescha_c``, the same other cells, and an
+empty XOR with the signed-off layout on every layer. Run views-1 has its output.
+
+Corners
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +369,55 @@ revision's functional SDC is at its own period, and the three revisions share th
      - 0.88
 
 The SRAM macro's fast Liberty view is at -55 C, the nearest that the kit offers to the cells' -40 C. SRAM timing in
-every view rests on the kit's Liberty views of the macro.
+every view rests on the kit's Liberty views of the macro. Each level's functional SDC is at its own period, and the
+levels share the same scan shift constraints.
+
+Timing models
+~~~~~~~~~~~~~
+
+The timing models and the functional SDC are written without the ports' driving cell, because a model counts that
+cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. The models
+carry the clock tree's insertion delay: read them with ideal clocks at the block's clock pins.
+
+``write_timing_model`` leaves ``set_timing_derate`` out, so the setup and hold values that it writes carry none of the
+block's on-chip variation, which a top cannot add by derating the model. ``scripts/model_views.py ocv`` writes each
+delivered model from write_timing_model's: every setup and hold value gets the difference between flat timing with
+the SDC's derates (5%) and without them, per port and edge, and each output pin's capacitance is set to 0, since the
+clock-to-output tables already hold the port's wire. Derate the model's delay arcs at your top as your cells (5% in
+this block's constraints), and leave its setup and hold values underated.
+
+The model check (``scripts/model_views.py check``, run by ``make signoff`` at every level) compares each corner's
+model with OpenSTA's flat timing on the level's netlist and SPEF, in the context of its hand-off SDC: its clocks,
+derates and output load (0.010 pF), inputs switching at 0 ns, each port at a delay of 0 against its clock. It passes
+an arc of a port and edge within max(20 ps, 2% of the flat arc). In run views-1, on release 3.0's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Setup and hold, every port group
+     - Clock to output, slow
+     - Clock to output, typ
+     - Clock to output, fast
+   * - ``alrescha``, ``alrescha_eco115``, ``alrescha_eco120``
+     - within 0.05 ps at every corner
+     - -22 to +39 ps
+     - -9 to +26 ps
+     - -3 to +17 ps
+   * - ``alrescha_c``
+     - within 0.05 ps at every corner
+     - -21 to +45 ps
+     - -9 to +30 ps
+     - -3 to +19 ps
+
+Differences are model minus flat, over every output port and edge, maximum and minimum arcs. The setup and hold
+agreement shows write_timing_model's nominal values equal to flat nominal timing and the rewrite sound; the variation
+itself is flat timing's. The clock-to-output difference is in write_timing_model's tables, and its cause was not
+found. At the fast corner a receiver's hold read on the models is optimistic by up to 15 ps on revision B and 17 ps
+on revision C (the minimum arcs' largest difference), and at the slow corner a receiver's setup is optimistic by up
+to 22 ps. write_timing_model's own models missed
+the flat setup and hold arcs by up to 290 ps at the slow corner and 114 ps at the fast one, and a model written with
+the driving cells missed every port group (run views-1).
 
 Power of revision B
 -------------------
@@ -458,7 +541,16 @@ Building and checking
 reruns when the content of its inputs changes, and ``build/`` may be a link to a cache folder. The routed base
 database that ``make`` builds is the start of the ECO rounds. The flow repeats exactly at its fixed 8 threads, and a
 change to the base layout restarts every later stage. ``make signoff`` leaves the views of the four levels, the
-spare list among them, in ``build/views/base``, ``build/views/eco115``, ``build/views/eco120`` and ``build/views/c``.
+spare list among them, in ``build/views/base``, ``build/views/eco115``, ``build/views/eco120`` and ``build/views/c``
+(cell ``alrescha_c``; ``build/c/views`` holds the same views under the layout's name ``alrescha``, and each
+``build/views/LEVEL_work`` and ``build/c/views_work`` write_timing_model's models before their rewrite).
+
+``make -n signoff`` prints the commands of ``make signoff`` and runs none of them: the recipes call make through the
+variable ``SUBMAKE``, never ``$(MAKE)`` by name, because make runs every recipe line that names ``$(MAKE)`` even under
+``-n``, and the sign-off recipes run ``signoff`` on the same lines. It therefore lists the sub-makes that ``signoff``
+would call without their own steps; ``make -n signoff-base`` (or any other target) lists that target's steps, every
+stage whose content stamp it would compute included, since a dry run cannot tell whether a stamp would change. The
+cost: the sub-makes get no share of a parent's ``-j`` jobserver, and the flow is run without ``-j``.
 
 .. list-table::
    :header-rows: 1
@@ -505,12 +597,17 @@ spare list among them, in ``build/views/base``, ``build/views/eco115``, ``build/
      - each register's load fraction and each clock gate's enabled fraction on the workload's video window
    * - ``c-synth``, ``c-place``, ``c-cts``, ``c-route``, ``c-gds``, ``c-views``
      - revision C's stages: the same targets run in a make of their own with revision C's sources, synthesis
-       settings, SDC and flow settings (``flow/scripts/settings_c.tcl``), in ``build/c/`` and ``build/views/c``
+       settings, SDC and flow settings (``flow/scripts/settings_c.tcl``), in ``build/c/``; ``c-views`` also copies
+       the views into ``build/views/c`` under the cell name ``alrescha_c`` (``scripts/rename_views.py``)
    * - ``c-check-floorplan``, ``c-check-constraints``, ``c-test-check-clock``, ``c-feed-points``
      - revision C's floorplan and constraint checks, the clock check's failure on a macro window that no tree meets,
        and its IR-drop feed points into ``signoff/alrescha_c_feed.toml``
    * - ``signoff-c``
-     - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml`` and every own check of the base level
+     - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml``, every own check of the base level, and
+       the rename check of its views
+   * - (in the sign-off targets)
+     - the model check of each level's timing models against flat timing (``scripts/model_views.py check``, report in
+       ``build/model_check/LEVEL.txt``), and at the base its failure on bad models (``tests/model_views_bad.sh``)
    * - ``signoff``
      - every level from a clean checkout to GDS and views, then ``signoff run`` in full and the project's own checks
        at each level, then ``signoff-rounds``; ``signoff-c`` runs beside them and its output is printed at the end
@@ -536,9 +633,10 @@ the extra bench (``signoff run signoff/alrescha.toml --only lock,design,bench,co
 clock-gate check on every gate, the register activity measurement, the full-size frame without an end of frame,
 synthesis and the flow through placement, the constraint check of the placed design, and ``signoff run --early`` on
 the placed database at the three levels, and the SDC period check of the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
-check and the four-state reset check follow. Each project check runs together with a test that shows it failing on a
+check and the four-state reset check follow, then the bad-input tests of the views' rename check and of the model
+check's SDC reading, on small views and SDCs that the tests write. Each project check runs together with a test that shows it failing on a
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
-checks need a routed database, so they run in ``make signoff`` and not in CI. The round gate
+checks, the model check and its bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
 (``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line
 ``N passed, M failed``. Run release-6 gives the count on a clean clone of commit 98786cb.
 
@@ -575,5 +673,8 @@ Open points
 - The IR-drop figure rests on the die's TopMetal2 straps as assumed above.
 - Scan capture is not tested in simulation. The scan shift check shows the chains' connectivity, and static timing
   covers shift timing.
+- The timing models' clock to output differs from flat timing by -22 to +45 ps at the slow corner and -3 to +19 ps
+  at the fast corner (run views-1), within the model check's bound, from write_timing_model's tables; the cause was
+  not found. Their setup and hold values take the block's on-chip variation from flat timing.
 - The clock check takes late-derated arrivals for both the latest and the earliest sink, so its skew is the spread
   of late arrivals, not the late minus the early arrival.
