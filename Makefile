@@ -182,7 +182,7 @@ signoff-base: gds views
 	scripts/check_sdc_period.sh handoff $(VIEW_DIR)/alrescha_func.sdc 9.0909 || status=1; \
 	scripts/model_views.py check --views $(VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha \
 	    --report build/model_check/alrescha.txt || status=1; \
-	tests/model_views_bad.sh $(FLOW_DIR)/6_final.odb $(VIEW_DIR) || status=1; \
+	tests/model_views_bad.sh $(VIEW_DIR) || status=1; \
 	exit $$status
 
 # The spare plan is judged on the base's placement: the rounds hold the spares, and the tree, repair and hold

@@ -55,14 +55,14 @@ $(VIEW_DIR)/views.stamp: $(FLOW_DIR)/gds.stamp FORCE
 $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.stamp | $(FLOW_DIR)/6_final.gds
 	rm -f $@
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_MODEL_DIR=$(VIEW_DIR)_work IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_CORNER=$$corner IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$$corner.log || exit 1; \
 	done
 	VIEW_CORNER=slow VIEW_MODE=shift IN_DB=$(FLOW_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(VIEW_DIR)/views_shift.log
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/alrescha.gds
-	scripts/model_views.py ocv --views $(VIEW_DIR) --nominal $(VIEW_DIR)_work --cell alrescha --macro $(MACRO_NAME) \
-	    2>&1 | tee $(VIEW_DIR)_work/model_ocv.log
+	mkdir -p $(VIEW_DIR)_work
+	scripts/model_views.py write --views $(VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) 2>&1 | tee $(VIEW_DIR)_work/model_write.log
 	touch $@
 
 # Pixel clock insertion delay and skew, one session a corner

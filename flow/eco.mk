@@ -73,14 +73,14 @@ $(ECO_VIEW_DIR)/views.stamp: $(ECO_DIR)/round3.stamp FORCE
 $(ECO_VIEW_DIR)/views.done: $(ECO_VIEW_DIR)/views.stamp | $(ECO_DIR)/$(ECO_LAST)/6_final.gds
 	rm -f $@
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_MODEL_DIR=$(ECO_VIEW_DIR)_work VIEW_SDC=flow/constraints/alrescha_eco115_func.sdc IN_DB=$(ECO_DIR)/final/6_final.odb \
+	    VIEW_CORNER=$$corner VIEW_SDC=flow/constraints/alrescha_eco115_func.sdc IN_DB=$(ECO_DIR)/final/6_final.odb \
 	        VIEW_DIR=$(ECO_VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_$$corner.log || exit 1; \
 	done
 	VIEW_CORNER=slow VIEW_MODE=shift IN_DB=$(ECO_DIR)/final/6_final.odb VIEW_DIR=$(ECO_VIEW_DIR) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_VIEW_DIR)/views_shift.log
 	cp $(ECO_DIR)/final/6_final.gds $(ECO_VIEW_DIR)/alrescha.gds
-	scripts/model_views.py ocv --views $(ECO_VIEW_DIR) --nominal $(ECO_VIEW_DIR)_work --cell alrescha --macro $(MACRO_NAME) \
-	    2>&1 | tee $(ECO_VIEW_DIR)_work/model_ocv.log
+	mkdir -p $(ECO_VIEW_DIR)_work
+	scripts/model_views.py write --views $(ECO_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) 2>&1 | tee $(ECO_VIEW_DIR)_work/model_write.log
 	touch $@
 
 # Cells that the rounds changed, against the base

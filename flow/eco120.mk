@@ -51,14 +51,14 @@ $(ECO120_VIEW_DIR)/views.stamp: $(ECO120_DIR)/$(ECO120_LAST).stamp FORCE
 $(ECO120_VIEW_DIR)/views.done: $(ECO120_VIEW_DIR)/views.stamp | $(ECO120_DIR)/$(ECO120_LAST)/6_final.gds
 	rm -f $@
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_MODEL_DIR=$(ECO120_VIEW_DIR)_work VIEW_SDC=flow/constraints/alrescha_eco120_func.sdc IN_DB=$(ECO120_DIR)/final/6_final.odb \
+	    VIEW_CORNER=$$corner VIEW_SDC=flow/constraints/alrescha_eco120_func.sdc IN_DB=$(ECO120_DIR)/final/6_final.odb \
 	        VIEW_DIR=$(ECO120_VIEW_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO120_VIEW_DIR)/views_$$corner.log || exit 1; \
 	done
 	VIEW_CORNER=slow VIEW_MODE=shift IN_DB=$(ECO120_DIR)/final/6_final.odb VIEW_DIR=$(ECO120_VIEW_DIR) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO120_VIEW_DIR)/views_shift.log
 	cp $(ECO120_DIR)/final/6_final.gds $(ECO120_VIEW_DIR)/alrescha.gds
-	scripts/model_views.py ocv --views $(ECO120_VIEW_DIR) --nominal $(ECO120_VIEW_DIR)_work --cell alrescha --macro $(MACRO_NAME) \
-	    2>&1 | tee $(ECO120_VIEW_DIR)_work/model_ocv.log
+	mkdir -p $(ECO120_VIEW_DIR)_work
+	scripts/model_views.py write --views $(ECO120_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) 2>&1 | tee $(ECO120_VIEW_DIR)_work/model_write.log
 	touch $@
 
 # Cells that the rounds from the base changed

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Alrescha-HDR hand-off timing models: their on-chip variation, and their agreement with flat timing.
+"""Alrescha-HDR hand-off timing models: written from the views, given on-chip variation, and held to flat timing.
 
-  model_views.py ocv --views DIR --cell CELL --macro MACRO [--nominal DIR] [--out DIR]
-      Writes DIR/CELL_CORNER.lib for slow, typ and fast from the model that write_timing_model wrote
-      (NOMINAL/CELL_CORNER.lib, by default DIR/nominal). write_timing_model leaves set_timing_derate out, so its
-      setup and hold arcs carry no on-chip variation, and a top that derates the model's delay arcs can't give it
-      to them. Each setup and hold value gets the difference between flat timing with the SDC's derates and
-      without them, per port and edge. Each output pin's capacitance is set to 0: the clock-to-output tables
-      already hold the port's own wire, and OpenSTA counts a driving pin's capacitance into the net's load.
+  model_views.py write --views DIR --cell CELL --macro MACRO [--work DIR] [--out DIR] [--corners ...]
+                       [--keep-driving-cell]
+      Writes OUT/CELL_CORNER.lib (OUT by default the views' folder) for each corner. OpenSTA reads the views'
+      netlist and the corner's SPEF in the context below without derates and writes the model (write_timing_model,
+      kept in WORK, by default DIR_work). write_timing_model leaves set_timing_derate out, so its setup and hold
+      values carry no on-chip variation, and a top that derates the model's delay arcs can't give it to them: each
+      gets the difference between flat timing with the SDC's derates and without them, per port and edge. Each
+      output pin keeps the capacitance of the port's wire that write_timing_model gives it; its tables leave that
+      wire out. --keep-driving-cell writes the model with the flow SDC's driving cell (sg13g2_buf_2) on every input,
+      as a bad input for the check.
   model_views.py check --views DIR --cell CELL --macro MACRO --level NAME [--corners ...] [--report FILE]
       Compares each corner's model with flat timing on the routed netlist and SPEF of the same views. Both
       contexts read one SDC made from the hand-off SDC (CELL_func.sdc): its clocks, case analysis, derates and
@@ -255,8 +258,6 @@ def rewrite_model(text, nominal, derated, cell):
         pin, body = match[2], match[3]
         if group_of(pin) is not None:
             body = TIMING_BLOCK.sub(lambda t: timing(t, pin), body)
-        if re.search(r"direction : output;", body):
-            body = re.sub(r"capacitance : [0-9.eE+-]+;", "capacitance : 0;", body, count=1)
         return f'{match[1]}pin("{pin}") {{\n{body}{match[1]}}}\n'
 
     text = PIN_BLOCK.sub(pin_block, text)
@@ -267,25 +268,68 @@ def rewrite_model(text, nominal, derated, cell):
     return text, changed
 
 
-def command_ocv(args):
-    nominal_dir = args.nominal or os.path.join(args.views, "nominal")
-    work = os.path.join(nominal_dir, "ocv")
+WRITE_MODEL = """foreach lib {{{libs}}} {{
+    read_liberty $lib
+}}
+read_verilog {netlist}
+link_design {cell}
+read_spef {spef}
+read_sdc {sdc}
+write_timing_model -library_name {cell}_{corner} -cell_name {cell} {model}
+puts "model_views: model written"
+"""
+
+
+def write_nominal(views, cell, corner, macro, keep_driving_cell, work):
+    """write_timing_model's model of the views at one corner, in the context without derates."""
+    sdc_text, _, _ = arc_context(os.path.join(views, f"{cell}_func.sdc"), False)
+    if keep_driving_cell:
+        sdc_text += "set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]\n"
+    sdc = os.path.join(work, f"write_{corner}.sdc")
+    with open(sdc, "w") as file:
+        file.write(sdc_text)
+    netlist = os.path.join(views, f"{cell}.v")
+    spef = os.path.join(views, f"{cell}_{corner}.spef")
+    for path in (netlist, spef):
+        if not os.path.isfile(path):
+            fail(f"no view {path}")
+    model = os.path.join(work, f"{cell}_{corner}.lib")
+    if os.path.exists(model):
+        os.remove(model)
+    script = os.path.join(work, f"write_{corner}.tcl")
+    with open(script, "w") as file:
+        file.write(WRITE_MODEL.format(libs=" ".join(kit_libs(corner, macro)), netlist=netlist, cell=cell, spef=spef,
+                                      sdc=sdc, corner=corner, model=model))
+    try:
+        result = subprocess.run(["sta", "-no_splash", "-exit", script], capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"write {corner}: sta did not run: {error}")
+    with open(os.path.join(work, f"write_{corner}.log"), "w") as file:
+        file.write(result.stdout + result.stderr)
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("Error")]
+    if result.returncode != 0 or "model_views: model written" not in result.stdout or errors:
+        fail(f"write {corner}: sta stopped (exit {result.returncode}) {errors[:1]}; see {work}/write_{corner}.log")
+    if not os.path.isfile(model):
+        fail(f"write {corner}: no model {model}")
+    return model
+
+
+def command_write(args):
+    work = args.work or args.views.rstrip("/") + "_work"
     os.makedirs(work, exist_ok=True)
-    if args.out:
-        os.makedirs(args.out, exist_ok=True)
-    for corner in CORNERS:
-        source = os.path.join(nominal_dir, f"{args.cell}_{corner}.lib")
-        if not os.path.isfile(source):
-            fail(f"no model {source}")
+    out = args.out or args.views
+    os.makedirs(out, exist_ok=True)
+    for corner in args.corners:
+        source = write_nominal(args.views, args.cell, corner, args.macro, args.keep_driving_cell, work)
         nominal = flat_arcs(args.views, args.cell, corner, args.macro, False, work)
         derated = flat_arcs(args.views, args.cell, corner, args.macro, True, work)
         with open(source) as file:
             text = file.read()
         text, changed = rewrite_model(text, nominal, derated, args.cell)
-        header = (f"/* Timing model of {args.cell}, {corner} corner: written by write_timing_model "
-                  "(flow/scripts/views.tcl), its setup and hold values given the on-chip variation of flat timing "
-                  "and its output pins' capacitance set to 0 by scripts/model_views.py */\n")
-        target = os.path.join(args.out or args.views, f"{args.cell}_{corner}.lib")
+        header = (f"/* Timing model of {args.cell}, {corner} corner: written by OpenSTA's write_timing_model from the "
+                  "views' netlist and SPEF, its setup and hold values given the on-chip variation of flat timing, "
+                  "by scripts/model_views.py */\n")
+        target = os.path.join(out, f"{args.cell}_{corner}.lib")
         with open(target, "w") as file:
             file.write(header + text)
         print(f"model_views: {target}: {changed} setup and hold values given on-chip variation")
@@ -352,23 +396,24 @@ def command_check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
-    ocv = sub.add_parser("ocv")
+    write = sub.add_parser("write")
     check = sub.add_parser("check")
-    for p in (ocv, check):
+    for p in (write, check):
         p.add_argument("--views", required=True)
         p.add_argument("--cell", required=True)
         p.add_argument("--macro", required=True)
-    ocv.add_argument("--nominal")
-    ocv.add_argument("--out", help="the folder for the models, by default the views'")
+        p.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
+    write.add_argument("--work", help="the folder for write_timing_model's models, by default VIEWS_work")
+    write.add_argument("--out", help="the folder for the models, by default the views'")
+    write.add_argument("--keep-driving-cell", action="store_true")
     check.add_argument("--level", required=True)
-    check.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     check.add_argument("--model", help="a model to read in place of the views' own (one corner)")
     check.add_argument("--work", default="build/model_check")
     check.add_argument("--report")
     args = parser.parse_args()
     if args.command == "check" and args.model and len(args.corners) != 1:
         fail("--model takes one corner")
-    (command_ocv if args.command == "ocv" else command_check)(args)
+    (command_write if args.command == "write" else command_check)(args)
 
 
 if __name__ == "__main__":

@@ -1,21 +1,21 @@
 #!/usr/bin/env bash
-# The model check on bad models of the base level at the slow corner: one written with the SDC's driving cells left
-# in (the clock port's driver then counts into every arc), and write_timing_model's own model, whose setup and hold
-# values carry no on-chip variation. Each must fail the check; the views' own model must pass it.
-#   tests/model_views_bad.sh [DATABASE [VIEWS]]
+# The model check on bad models of the base level at the slow corner: one written with the flow SDC's driving cell on
+# every input (the clock port's driver then counts into every arc), and write_timing_model's own model, whose setup
+# and hold values carry no on-chip variation. Each must fail the check, as must a level without views; the views'
+# own model must pass it.
+#   tests/model_views_bad.sh [VIEWS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-db=${1:-build/flow/6_final.odb}
-views=${2:-build/views/base}
+views=${1:-build/views/base}
 work=build/tests/model_views_bad
 macro=RM_IHPSG13_1P_512x64_c2_bm_bist
 passed=0
 failed=0
 rm -rf "$work"
 mkdir -p "$work"
-[ -s "$db" ] || { echo "model_views_bad: no database $db"; echo "model_views_bad: FAIL"; exit 1; }
 [ -s "$views/alrescha_slow.lib" ] || { echo "model_views_bad: no views in $views"; echo "model_views_bad: FAIL"; exit 1; }
+[ -s "${views}_work/alrescha_slow.lib" ] || { echo "model_views_bad: no model of write_timing_model in ${views}_work"; echo "model_views_bad: FAIL"; exit 1; }
 
 # Run a case that must fail, with the line that it must print
 expect_fail() {
@@ -37,14 +37,9 @@ expect_fail() {
 }
 
 # A model written with the driving cells left in, and given on-chip variation as the views' are
-VIEW_CORNER=slow VIEW_KEEP_DRIVING_CELL=1 VIEW_DIR=$work/views VIEW_MODEL_DIR=$work/nominal IN_DB=$db \
-    openroad -no_init -no_splash -threads 8 -exit flow/scripts/views.tcl > "$work/views_slow.log" 2>&1 \
-    || { echo "model_views_bad: the views session with driving cells stopped"; tail -5 "$work/views_slow.log"; exit 1; }
-for corner in typ fast; do
-    cp "${views}_work/alrescha_$corner.lib" "$work/nominal/" || exit 1
-done
-scripts/model_views.py ocv --views "$views" --nominal "$work/nominal" --out "$work/model" --cell alrescha --macro $macro \
-    > "$work/ocv.log" 2>&1 || { echo "model_views_bad: the model with driving cells was not written"; tail -5 "$work/ocv.log"; exit 1; }
+scripts/model_views.py write --views "$views" --cell alrescha --macro $macro --corners slow --keep-driving-cell \
+    --work "$work/nominal" --out "$work/model" > "$work/write.log" 2>&1 \
+    || { echo "model_views_bad: the model with driving cells was not written"; tail -5 "$work/write.log"; exit 1; }
 expect_fail driving_cell "difference .* over .*: FAIL" \
     scripts/model_views.py check --views "$views" --cell alrescha --macro $macro --level alrescha --corners slow \
     --model "$work/model/alrescha_slow.lib" --work "$work/check"

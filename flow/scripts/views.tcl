@@ -33,18 +33,12 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
 
 # Read the functional constraints without their driving cells
 # A timing model counts the clock port's driving cell into every arc, and the integrator adds its own.
-# VIEW_KEEP_DRIVING_CELL=1 keeps them, for the model check's bad input (tests/model_views_bad.sh) only.
-set keep_driving_cell [expr {[info exists ::env(VIEW_KEEP_DRIVING_CELL)] && $::env(VIEW_KEEP_DRIVING_CELL) eq "1"}]
-if {!$keep_driving_cell} {
-    rename set_driving_cell project_set_driving_cell
-    proc set_driving_cell {args} {}
-}
+rename set_driving_cell project_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $view_sdc
-if {!$keep_driving_cell} {
-    rename set_driving_cell {}
-    rename project_set_driving_cell set_driving_cell
-}
+rename set_driving_cell {}
+rename project_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Extract at the corner's end of the RC spread
@@ -61,20 +55,9 @@ puts [format "views: %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $corner 
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Write the timing model
-# The model carries the tree's insertion delay, so the ports' source latency is left out. write_timing_model leaves
-# the SDC's derates out: scripts/model_views.py writes the hand-off model from this one with the on-chip variation
-# of flat timing in its setup and hold values.
-set model_dir $view_dir/nominal
-if {[info exists ::env(VIEW_MODEL_DIR)]} {
-    set model_dir $::env(VIEW_MODEL_DIR)
-}
-file mkdir $model_dir
+# The timing models carry the tree's insertion delay, so the hand-off SDC gives the ports no source latency.
+# scripts/model_views.py writes the models from this session's netlist and parasitics.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $model_dir/${block_name}_$corner.lib
-if {$keep_driving_cell} {
-    exit 0
-}
 
 # Write the corner-free views once, from the slow session
 if {$corner eq "slow"} {
