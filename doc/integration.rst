@@ -379,45 +379,26 @@ The timing models and the functional SDC are written without the ports' driving 
 cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. The models
 carry the clock tree's insertion delay: read them with ideal clocks at the block's clock pins.
 
-``write_timing_model`` leaves ``set_timing_derate`` out, so the setup and hold values that it writes carry none of the
-block's on-chip variation, which a top cannot add by derating the model. ``scripts/model_views.py ocv`` writes each
-delivered model from write_timing_model's: every setup and hold value gets the difference between flat timing with
-the SDC's derates (5%) and without them, per port and edge, and each output pin's capacitance is set to 0, since the
-clock-to-output tables already hold the port's wire. Derate the model's delay arcs at your top as your cells (5% in
-this block's constraints), and leave its setup and hold values underated.
+``scripts/model_views.py write`` writes each corner's model with OpenSTA's ``write_timing_model`` from the delivered
+netlist and SPEF, in the context of the hand-off SDC without its derates. Each output pin carries the capacitance of
+the port's wire, which the clock-to-output tables leave out. ``write_timing_model`` leaves ``set_timing_derate`` out,
+so the setup and hold values that it writes carry none of the block's on-chip variation, which a top cannot add by
+derating the model: each setup and hold value gets the difference between flat timing with the SDC's derates (5%)
+and without them, per port and edge. Derate the model's delay arcs at your top as your cells (5% in this block's
+constraints), and leave its setup and hold values underated.
 
 The model check (``scripts/model_views.py check``, run by ``make signoff`` at every level) compares each corner's
 model with OpenSTA's flat timing on the level's netlist and SPEF, in the context of its hand-off SDC: its clocks,
 derates and output load (0.010 pF), inputs switching at 0 ns, each port at a delay of 0 against its clock. It passes
-an arc of a port and edge within max(20 ps, 2% of the flat arc). In run views-1, on release 3.0's layouts:
+an arc of a port and edge within max(20 ps, 2% of the flat arc). In run views-1, on release 3.0's layouts, every
+level passed at every corner: setup and hold within 0.05 ps, clock to output within 1 ps (-0.82 to +0.16 ps), in
+every port group (pixel input, HDR output, register port, scan in and out). The setup and hold agreement shows
+write_timing_model's nominal values equal to flat nominal timing and the rewrite sound; the variation itself is flat
+timing's.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Levels
-     - Setup and hold, every port group
-     - Clock to output, slow
-     - Clock to output, typ
-     - Clock to output, fast
-   * - ``alrescha``, ``alrescha_eco115``, ``alrescha_eco120``
-     - within 0.05 ps at every corner
-     - -22 to +39 ps
-     - -9 to +26 ps
-     - -3 to +17 ps
-   * - ``alrescha_c``
-     - within 0.05 ps at every corner
-     - -21 to +45 ps
-     - -9 to +30 ps
-     - -3 to +19 ps
-
-Differences are model minus flat, over every output port and edge, maximum and minimum arcs. The setup and hold
-agreement shows write_timing_model's nominal values equal to flat nominal timing and the rewrite sound; the variation
-itself is flat timing's. The clock-to-output difference is in write_timing_model's tables, and its cause was not
-found. At the fast corner a receiver's hold read on the models is optimistic by up to 15 ps on revision B and 17 ps
-on revision C (the minimum arcs' largest difference), and at the slow corner a receiver's setup is optimistic by up
-to 22 ps. write_timing_model's own models missed
-the flat setup and hold arcs by up to 290 ps at the slow corner and 114 ps at the fast one, and a model written with
-the driving cells missed every port group (run views-1).
+Release 3.0's models, written by OpenROAD in the views session and without the variation, missed flat timing by 88
+to 290 ps on setup and hold at the slow corner (up to 363 ps on revision C), and their clock to output was 38 to 61
+ps late (16 to 24 ps at the fast corner). Replace them with release 3.1's, which change no other view of revision B.
 
 Power of revision B
 -------------------
@@ -673,8 +654,9 @@ Open points
 - The IR-drop figure rests on the die's TopMetal2 straps as assumed above.
 - Scan capture is not tested in simulation. The scan shift check shows the chains' connectivity, and static timing
   covers shift timing.
-- The timing models' clock to output differs from flat timing by -22 to +45 ps at the slow corner and -3 to +19 ps
-  at the fast corner (run views-1), within the model check's bound, from write_timing_model's tables; the cause was
-  not found. Their setup and hold values take the block's on-chip variation from flat timing.
+- The timing models' setup and hold values take the block's on-chip variation from flat timing; the model check
+  holds them to flat timing, which is therefore not an independent measure of that part. OpenROAD's
+  write_timing_model gave clock to output 38 to 61 ps later than flat timing at the slow corner on the same
+  netlist and parasitics, for a reason not found; the models are written by OpenSTA, which agrees within 1 ps.
 - The clock check takes late-derated arrivals for both the latest and the earliest sink, so its skew is the spread
   of late arrivals, not the late minus the early arrival.

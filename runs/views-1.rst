@@ -3,31 +3,40 @@ Views 1
 
 The first full run of the hand-off views' two checks: the timing models against flat timing at the four levels and
 three corners, and revision C's views under the cell name ``alrescha_c`` against the same views written without the
-rename. The scripts are commit b77c7cb's; the layouts are release 3.0's (the routed databases and GDS of run
-release-7, commit 1645212, unchanged). The views were written by the recipes of ``make views``, ``make eco-views``,
-``make eco120-views`` and ``make c-views`` as ``make -n`` prints them, on 2026-12-25 from 22:48 UTC, at 8 threads.
-Release 3.1's ``make signoff`` (run release-8) runs the same stages and checks from an empty build folder.
+rename. The scripts are commit 90e4118's; the layouts are release 3.0's (the routed databases and GDS of run
+release-7, commit 1645212, unchanged). The views sessions ran by the recipes of ``make views``, ``make eco-views``,
+``make eco120-views`` and ``make c-views`` as ``make -n`` prints them (at commit b77c7cb, whose views sessions differ
+from 90e4118's only in also writing OpenROAD's timing models), on 2026-12-25 from 22:48 UTC at 8 threads; the models,
+the rename and both checks ran at 90e4118 from 23:02. Release 3.1's ``make signoff`` (run release-8) runs the same
+stages and checks from an empty build folder.
 
 What the views stage writes
 ---------------------------
 
-Each level's views are written one session a corner (``flow/scripts/views.tcl``). The LEF, netlist, SDCs, spare list
-and GDS of revision B's three levels are byte-equal to release 3.0's, and the SPEF files differ from them in the
-``*DATE`` line only. New are a DEF view and the timing models as ``scripts/model_views.py ocv`` writes them (below).
+Each level's views are written one OpenROAD session a corner (``flow/scripts/views.tcl``). The LEF, netlist, SDCs,
+spare list and GDS of revision B's three levels are byte-equal to release 3.0's, and the SPEF files differ from them
+in the ``*DATE`` line only. New are a DEF view and the timing models, which ``scripts/model_views.py write`` now
+writes from those views (below).
 
 Timing models
 -------------
 
-``write_timing_model`` leaves ``set_timing_derate`` out (OpenROAD's tracker has this as issue 4359,
-"write_timing_model doesn't consider set_timing_derate"). Its setup and hold values are therefore nominal, and a top
-that derates the model's delay arcs by the SDC's 5% cannot give them the block's own on-chip variation, which widens
-the window on both sides by the derate on the tree and the data path. It also gives each output pin the capacitance
-of the port's wire, which OpenSTA adds to the load, while the clock-to-output tables already hold that wire.
-``scripts/model_views.py ocv`` writes each hand-off model from write_timing_model's: each setup and hold value gets
-the difference between flat timing with the SDC's derates and without them, per port and edge, and each output pin's
-capacitance is set to 0. The check below then compares the model with flat timing; on the input side it measures
-write_timing_model's nominal values against flat nominal timing and the rewrite, since the variation comes from flat
-timing itself.
+Release 3.0's models came from ``write_timing_model`` in the OpenROAD views session. Measured against flat timing
+(third table below), they had two faults:
+
+- ``write_timing_model`` leaves ``set_timing_derate`` out (OpenROAD's tracker has this as issue 4359,
+  "write_timing_model doesn't consider set_timing_derate"). Its setup and hold values are nominal, and a top that
+  derates the model's delay arcs by the SDC's 5% cannot give them the block's own on-chip variation, which widens
+  the window on both sides by the derate on the tree and the data path: their setup and hold values were 88 to 290
+  ps short at the slow corner on revision B and up to 363 ps on revision C, on hold as on setup.
+- Their clock to output read 38 to 61 ps late against flat timing at the slow corner and 16 to 24 ps late at the
+  fast corner, so a receiver's hold read on them was optimistic by up to 24 ps. The same command in OpenSTA
+  (``sta``), on the views' netlist and SPEF of the corner in the context below without derates, gave clock to output
+  within 1 ps of flat timing; the cause of the difference in the OpenROAD session was not found.
+
+``scripts/model_views.py write`` therefore writes each model with OpenSTA from the delivered netlist and SPEF (the
+output pins keep the capacitance of the port's wire, which the tables leave out), and gives every setup and hold
+value the difference between flat timing with the SDC's derates and without them, per port and edge.
 
 The check (``scripts/model_views.py check``) reads one SDC in both contexts, made from the level's hand-off SDC:
 its clocks, case analysis, derates and port loads (0.010 pF), every constrained port given a delay of 0 against its
@@ -35,13 +44,15 @@ clock, no uncertainty, the two clocks false to each other. The hand-off SDC sets
 switch at 0 ns. Flat timing is OpenSTA on the views' netlist and SPEF of the corner; the model is read in a wrapper
 with ideal clocks at its pins, since the views carry the tree's insertion delay inside. Arcs, by port and edge:
 setup = period - setup slack, hold = - hold slack, clock to output max = period - setup slack, min = hold slack. A
-difference passes within max(20 ps, 2% of the flat arc); no port group needed another bound.
+difference passes within max(20 ps, 2% of the flat arc); no port group needed another bound. The setup and hold
+agreement shows write_timing_model's nominal values equal to flat nominal timing and the rewrite sound; the variation
+itself is flat timing's, so that part is not an independent model.
 
 The hand-off models
 ~~~~~~~~~~~~~~~~~~~
 
-Largest difference, model minus flat, in ps, by port group: setup and hold (largest absolute) / clock to output
-(signed, with its bound in brackets). Arcs: the count of port and edge pairs compared at the corner.
+Largest difference, model minus flat, in ps, by port group: setup and hold / clock to output (maximum and minimum
+arcs), each the one of largest size; the last column counts misses of the 596 port and edge arcs of a corner.
 
 .. list-table::
    :header-rows: 1
@@ -52,91 +63,91 @@ Largest difference, model minus flat, in ps, by port group: setup and hold (larg
      - HDR output
      - Register port
      - Scan in and out
-     - Arcs
+     - Misses
    * - alrescha
      - slow
-     - 0.0 / -
-     - - / +36.4 (65)
-     - 0.0 / +37.4 (55)
-     - 0.0 / +38.7 (74)
-     - 596
+     - +0.0 / -
+     - - / -0.7
+     - -0.0 / -0.8
+     - -0.0 / -0.7
+     - 0
    * - alrescha
      - typ
-     - 0.0 / -
-     - - / +24.2 (41)
-     - 0.0 / +24.8 (34)
-     - 0.0 / +25.9 (45)
-     - 596
+     - -0.0 / -
+     - - / -0.5
+     - +0.0 / -0.6
+     - +0.0 / -0.5
+     - 0
    * - alrescha
      - fast
-     - 0.0 / -
-     - - / +16.1 (28)
-     - 0.0 / +16.5 (23)
-     - 0.0 / +17.0 (28)
-     - 596
+     - +0.0 / -
+     - - / -0.4
+     - +0.0 / -0.5
+     - -0.0 / -0.5
+     - 0
    * - alrescha_eco115
      - slow
-     - 0.0 / -
-     - - / +36.4 (65)
-     - 0.0 / +37.4 (55)
-     - 0.0 / +38.7 (74)
-     - 596
+     - -0.0 / -
+     - - / -0.7
+     - -0.0 / -0.8
+     - -0.0 / -0.7
+     - 0
    * - alrescha_eco115
      - typ
-     - 0.0 / -
-     - - / +24.2 (41)
-     - 0.0 / +24.8 (34)
-     - 0.0 / +25.9 (45)
-     - 596
+     - +0.0 / -
+     - - / -0.5
+     - +0.0 / -0.6
+     - -0.0 / -0.5
+     - 0
    * - alrescha_eco115
      - fast
-     - 0.0 / -
-     - - / +16.1 (28)
-     - 0.0 / +16.5 (23)
-     - 0.0 / +17.0 (28)
-     - 596
+     - -0.0 / -
+     - - / -0.4
+     - -0.0 / -0.5
+     - +0.0 / -0.5
+     - 0
    * - alrescha_eco120
      - slow
-     - 0.0 / -
-     - - / +36.4 (65)
-     - 0.0 / +37.4 (55)
-     - 0.0 / +38.7 (75)
-     - 596
+     - +0.0 / -
+     - - / -0.7
+     - +0.0 / -0.8
+     - -0.0 / -0.7
+     - 0
    * - alrescha_eco120
      - typ
-     - 0.0 / -
-     - - / +24.2 (41)
-     - 0.0 / +24.8 (34)
-     - 0.0 / +25.9 (45)
-     - 596
+     - +0.0 / -
+     - - / -0.5
+     - -0.0 / -0.6
+     - -0.0 / -0.5
+     - 0
    * - alrescha_eco120
      - fast
-     - 0.0 / -
-     - - / +16.1 (28)
-     - 0.0 / +16.5 (23)
-     - 0.0 / +17.0 (28)
-     - 596
+     - +0.0 / -
+     - - / -0.4
+     - -0.0 / -0.5
+     - +0.0 / -0.5
+     - 0
    * - alrescha_c
      - slow
-     - 0.0 / -
-     - - / +37.9 (64)
-     - 0.0 / +37.6 (54)
-     - 0.0 / +45.2 (79)
-     - 596
+     - +0.0 / -
+     - - / -0.8
+     - +0.0 / -0.7
+     - +0.0 / -0.6
+     - 0
    * - alrescha_c
      - typ
-     - 0.0 / -
-     - - / +25.1 (40)
-     - 0.0 / +24.9 (34)
-     - 0.0 / +29.5 (48)
-     - 596
+     - +0.0 / -
+     - - / -0.5
+     - +0.0 / -0.6
+     - -0.0 / -0.6
+     - 0
    * - alrescha_c
      - fast
-     - 0.0 / -
-     - - / +16.6 (27)
-     - 0.0 / +16.5 (23)
-     - 0.0 / +19.0 (31)
-     - 596
+     - +0.0 / -
+     - - / -0.4
+     - -0.0 / -0.5
+     - +0.0 / -0.6
+     - 0
 
 Every level passes::
 
@@ -145,58 +156,155 @@ Every level passes::
     model_views: alrescha_eco120: 36 groups and arcs, 0 misses: PASS
     model_views: alrescha_c: 36 groups and arcs, 0 misses: PASS
 
-A part of the base's table at the slow corner, as the check prints it (build/model_check/alrescha.txt)::
+The base's rows at the slow corner, as the check prints them (build/model_check/alrescha.txt)::
 
     corner | group | arc | ports x edges | worst flat | worst model | spread flat | spread model | largest difference | at | bound | result
     slow | pixel input | setup | 58 | -0.1476 | -0.1476 | 0.8637 | 0.8636 | +0.0000 | pix_in_data[1] rise | 0.0202 | pass
     slow | pixel input | hold | 58 | 1.3716 | 1.3716 | 0.7987 | 0.7987 | -0.0000 | pix_in_valid fall | 0.0274 | pass
-    slow | HDR output | clock to output max | 50 | 3.4160 | 3.4188 | 0.6937 | 0.6740 | +0.0364 | hdr_out_data[5] rise | 0.0654 | pass
-    slow | HDR output | clock to output min | 50 | 2.4630 | 2.4834 | 0.6277 | 0.6098 | +0.0329 | hdr_out_data[5] rise | 0.0592 | pass
+    slow | HDR output | clock to output max | 50 | 3.4160 | 3.4156 | 0.6937 | 0.6936 | -0.0007 | hdr_out_data[9] rise | 0.0677 | pass
+    slow | HDR output | clock to output min | 50 | 2.4630 | 2.4628 | 0.6277 | 0.6275 | -0.0006 | hdr_out_data[9] rise | 0.0612 | pass
+    slow | register port | setup | 92 | 3.7475 | 3.7474 | 3.9485 | 3.9485 | -0.0000 | reg_addr[5] rise | 0.0541 | pass
+    slow | register port | hold | 92 | 0.7244 | 0.7244 | 0.8346 | 0.8346 | +0.0000 | reg_addr[11] fall | 0.0200 | pass
+    slow | register port | clock to output max | 66 | 2.8450 | 2.8448 | 0.7665 | 0.7666 | -0.0008 | reg_rdata[4] rise | 0.0548 | pass
+    slow | register port | clock to output min | 66 | 1.8805 | 1.8802 | 0.6935 | 0.6936 | -0.0007 | reg_rdata[4] rise | 0.0496 | pass
+    slow | scan in and out | setup | 16 | -0.0278 | -0.0278 | 0.8706 | 0.8706 | -0.0000 | scan_in[2] fall | 0.0200 | pass
+    slow | scan in and out | hold | 16 | 1.2508 | 1.2508 | 0.9113 | 0.9113 | -0.0000 | scan_in[5] fall | 0.0200 | pass
+    slow | scan in and out | clock to output max | 16 | 3.9069 | 3.9062 | 1.2749 | 1.2747 | -0.0007 | scan_out[0] rise | 0.0781 | pass
+    slow | scan in and out | clock to output min | 16 | 2.3813 | 2.3809 | 1.1535 | 1.1533 | -0.0006 | scan_out[0] rise | 0.0707 | pass
 
-Over every port and edge (a second pass of the same functions, printing the range):
+Over every port and edge (the check's functions run again, printing the range):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup and hold, largest absolute (slow, typ, fast)
+     - Clock to output, range (slow; typ; fast)
+   * - alrescha
+     - 0.012, 0.015, 0.012 ps
+     - -0.81 to +0.16; -0.62 to +0.03; -0.52 to 0.00 ps
+   * - alrescha_eco115
+     - 0.019, 0.012, 0.015 ps
+     - -0.82 to +0.16; -0.62 to +0.03; -0.51 to 0.00 ps
+   * - alrescha_eco120
+     - 0.042, 0.015, 0.016 ps
+     - -0.81 to +0.16; -0.63 to +0.03; -0.52 to 0.00 ps
+   * - alrescha_c
+     - 0.023, 0.012, 0.012 ps
+     - -0.79 to +0.08; -0.64 to +0.07; -0.55 to -0.05 ps
+
+Setup and hold agree to 0.05 ps and clock to output to 1 ps at every level and corner.
+
+OpenSTA's models before the variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model's models as OpenSTA writes them (``build/views/LEVEL_work``, ``build/c/views_work``), each corner
+alone with ``--model``: setup and hold / clock to output in ps, misses of 596.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Corner
-     - Setup and hold, largest absolute
-     - Clock to output, range
-     - Minimum clock to output, range
+     - Pixel input
+     - HDR output
+     - Register port
+     - Scan in and out
+     - Misses
    * - alrescha
-     - slow, typ, fast
-     - 0.012, 0.015, 0.012 ps
-     - -21.9 to +38.7, -9.3 to +25.9, -2.9 to +17.0 ps
-     - -19.9 to +35.1, -8.4 to +23.5, -2.6 to +15.4 ps
+     - slow
+     - -174 / -
+     - - / -1
+     - -290 / -1
+     - -164 / -1
+     - 332
+   * - alrescha
+     - typ
+     - -109 / -
+     - - / -0
+     - -177 / -1
+     - -102 / -0
+     - 332
+   * - alrescha
+     - fast
+     - -73 / -
+     - - / -0
+     - -114 / -0
+     - -68 / -0
+     - 332
    * - alrescha_eco115
-     - slow, typ, fast
-     - 0.019, 0.012, 0.015 ps
-     - as alrescha
-     - as alrescha
+     - slow
+     - -174 / -
+     - - / -1
+     - -290 / -1
+     - -164 / -1
+     - 332
+   * - alrescha_eco115
+     - typ
+     - -109 / -
+     - - / -0
+     - -177 / -1
+     - -102 / -0
+     - 332
+   * - alrescha_eco115
+     - fast
+     - -73 / -
+     - - / -0
+     - -114 / -0
+     - -68 / -0
+     - 332
    * - alrescha_eco120
-     - slow, typ, fast
-     - 0.042, 0.015, 0.016 ps
-     - as alrescha
-     - as alrescha
+     - slow
+     - -174 / -
+     - - / -1
+     - -290 / -1
+     - -161 / -1
+     - 332
+   * - alrescha_eco120
+     - typ
+     - -109 / -
+     - - / -0
+     - -177 / -1
+     - -100 / -0
+     - 332
+   * - alrescha_eco120
+     - fast
+     - -73 / -
+     - - / -0
+     - -114 / -0
+     - -67 / -0
+     - 332
    * - alrescha_c
-     - slow, typ, fast
-     - 0.023, 0.012, 0.012 ps
-     - -21.4 to +45.2, -9.0 to +29.5, -2.7 to +19.0 ps
-     - -19.4 to +40.9, -8.1 to +26.7, -2.4 to +17.2 ps
+     - slow
+     - -153 / -
+     - - / -1
+     - -363 / -1
+     - -178 / -1
+     - 332
+   * - alrescha_c
+     - typ
+     - -95 / -
+     - - / -0
+     - -219 / -1
+     - -108 / -1
+     - 332
+   * - alrescha_c
+     - fast
+     - -64 / -
+     - - / -0
+     - -138 / -0
+     - -71 / -1
+     - 332
 
-Setup and hold agree to 0.05 ps at every level and corner. Clock to output differs from flat timing by -22 to +45 ps
-at the slow corner and -3 to +19 ps at the fast corner, all within the bound. The difference lies in write_timing_model's tables themselves: on the base's hdr_out_data[5] (a path
-through a hold delay cell) its table at 0.001 pF reads 3.108 ns rising where flat timing gives 3.074 ns at the same
-load, while hdr_out_eof agrees within 3 ps. Its cause was not found. For the top, the model's minimum clock to
-output is up to 15 ps (revision B) and 17 ps (revision C) later than flat timing at the fast corner, so a receiver's
-hold read on the model is optimistic by as much; at the slow corner a maximum arc up to 22 ps earlier makes a
-receiver's setup optimistic by as much.
+Release 3.0's models
+~~~~~~~~~~~~~~~~~~~~
 
-write_timing_model's own models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The same check on the models as write_timing_model writes them (``build/views/*_work``, ``build/c/views_work``),
-each corner alone with ``--model``. Largest difference in ps: setup and hold / clock to output; misses of 596.
+The models that release 3.0 delivered (OpenROAD's write_timing_model in the views session, the files of run
+release-7's build), each corner alone with ``--model`` against the same flat timing (revision C's under the cell name
+``alrescha`` of its views then): setup and hold / clock to output in ps, misses of 596. Over every port and edge,
+model minus flat: setup and hold -290 to -88 ps at the slow corner (revision C -363 to -97), -114 to -37 ps at the
+fast corner (C -138 to -38); clock to output +38 to +61 ps at the slow corner and +16 to +24 ps at the fast corner
+at all four levels.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +401,6 @@ each corner alone with ``--model``. Largest difference in ps: setup and hold / c
      - -71 / +24
      - 332
 
-Without the block's variation, the models' setup and hold values were short by up to 290 ps at the slow corner and
-114 ps at the fast corner, which a top would read as slack it does not have, on hold too.
-
 Bad inputs
 ~~~~~~~~~~
 
@@ -307,9 +412,9 @@ Bad inputs
     PASS good: model_views: alrescha: 12 groups and arcs, 0 misses: PASS
     model_views_bad: 4 passed, 0 failed
 
-The model written with the SDC's driving cells (``VIEW_KEEP_DRIVING_CELL=1``) missed in every group, by 60 to 64 ps
-on setup and hold and 115 to 130 ps on clock to output (582 misses of 596). ``tests/model_views_sdc_bad.sh`` (in CI)
-stops the check's SDC reading on an unknown command, a port delay in another form, one clock and a missing SDC.
+The model written with the flow SDC's driving cell (``sg13g2_buf_2``) on every input, given the variation as the
+hand-off models are, missed in every port group. ``tests/model_views_sdc_bad.sh`` (in CI) stops the check's SDC
+reading on an unknown command, a port delay in another form, one clock and a missing SDC.
 
 Revision C's views under its own name
 -------------------------------------
@@ -325,22 +430,24 @@ compares the two::
     rename_views: build/views/c/alrescha_c_func.sdc: 409 lines, 1 differ from alrescha_func.sdc, each in the name only
     rename_views: build/views/c/alrescha_c_shift.sdc: 494 lines, 1 differ from alrescha_shift.sdc, each in the name only
     rename_views: build/views/c/alrescha_c_spares.csv: 522 lines, 1 differ from alrescha_spares.csv, each in the name only
-    rename_views: build/views/c/alrescha_c_slow.lib: 3787 lines, 3 differ from alrescha_slow.lib, each in the name only
-    rename_views: build/views/c/alrescha_c_typ.lib: 3787 lines, 3 differ from alrescha_typ.lib, each in the name only
-    rename_views: build/views/c/alrescha_c_fast.lib: 3787 lines, 3 differ from alrescha_fast.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_slow.lib: 3793 lines, 3 differ from alrescha_slow.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_typ.lib: 3793 lines, 3 differ from alrescha_typ.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_fast.lib: 3793 lines, 3 differ from alrescha_fast.lib, each in the name only
     rename_views: build/views/c/alrescha_c_slow.spef: 1514597 lines, 1 differ from alrescha_slow.spef, each in the name only
     rename_views: build/views/c/alrescha_c_typ.spef: 1514597 lines, 1 differ from alrescha_typ.spef, each in the name only
     rename_views: build/views/c/alrescha_c_fast.spef: 1514597 lines, 1 differ from alrescha_fast.spef, each in the name only
     rename_views: 13 views of alrescha_c against alrescha: PASS
 
 The XOR runs on every layer of the two top cells in KLayout's deep mode; the other 204 cells must have the same
-names. On a copy of these views with one figure of alrescha_c_slow.lib changed, the check failed::
+names. On a copy of these views with one figure
+of alrescha_c_slow.lib changed (``build/tests/rename_real_bad``), the check failed::
 
-    rename_views: /var/cache/t31-badc/alrescha_c_slow.lib:94: differs beyond the name: '          values("9.99999");' against '          values("1.83047");'
+    rename_views: build/tests/rename_real_bad/alrescha_c_slow.lib:94: differs beyond the name: '          values("9.99999");' against '          values("1.83047");'
     rename_views: 13 views of alrescha_c against alrescha: FAIL
 
 ``tests/rename_views_bad.sh`` (in CI) fails it on small views on a changed figure in a Liberty, SPEF and DEF view, a
 line more, a place still naming ``alrescha``, a renamed instance, a GDS shape more, a GDS top left unnamed and a
 missing view, and passes the faithful rename.
 
-Times: the model rewrite took about 20 s a level, the model check 11 s a level, the rename 3 s and its check 28 s.
+Times: writing the models took 37 s for the four levels side by side, the model check about 11 s a level, the rename
+3 s and its check 28 s.
