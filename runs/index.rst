@@ -454,15 +454,15 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, 862 rules); density: 12 minimum-density rules fail (no fill)
      - decap reach 0.352 ns against 1.32 ns
    * - views-1, all four levels
-     - release 3.0's layouts (1645212), scripts of b77c7cb
+     - release 3.0's layouts (1645212), scripts of 90e4118
      - hand-off views: timing models against flat timing, revision C's views named ``alrescha_c``
      -
      -
      -
      -
      -
-     - models pass max(20 ps, 2%) at 4 levels and 3 corners: setup and hold 0.05 ps, clock to output -22 to +45 ps;
-       write_timing_model's own models missed by up to 290 ps; renamed GDS XOR empty
+     - models pass max(20 ps, 2%) at 4 levels and 3 corners: setup and hold within 0.05 ps, clock to output within
+       1 ps; release 3.0's models up to 363 ps short on setup and hold; renamed GDS XOR empty
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
