@@ -81,8 +81,11 @@ def sdc_commands(path):
     return commands
 
 
-def arc_context(handoff_sdc, derate):
-    """The timing context that both sides read, and each constrained port's clock and period."""
+def arc_context(handoff_sdc, derate, port_exceptions=False):
+    """The timing context that both sides read, and each constrained port's clock and period.
+
+    With port_exceptions, the SDC's path exceptions that start at ports alone (the resets' bound and their false
+    hold) are kept, as the model's writer must see them; the check compares no such port."""
     keep = ("current_design", "create_clock", "set_propagated_clock", "set_case_analysis", "set_load",
             "set_input_transition")
     drop = ("set_clock_uncertainty", "set_clock_latency", "set_max_delay", "set_min_delay", "set_false_path",
@@ -110,6 +113,10 @@ def arc_context(handoff_sdc, derate):
             lines.append(f"set_{match[1]}_delay 0 -clock {match[2]} -{match[3]} -add_delay [get_ports {{{match[4]}}}]")
             port_clock[match[4]] = match[2]
         elif word in drop:
+            if port_exceptions and word in ("set_false_path", "set_max_delay") and "-from [" in command \
+                    and "get_clocks" not in command and "get_pins" not in command and "-to " not in command \
+                    and "-through" not in command:
+                lines.append(command)
             continue
         else:
             fail(f"{handoff_sdc}: unread command: {command}")
@@ -282,7 +289,7 @@ puts "model_views: model written"
 
 def write_nominal(views, cell, corner, macro, keep_driving_cell, work):
     """write_timing_model's model of the views at one corner, in the context without derates."""
-    sdc_text, _, _ = arc_context(os.path.join(views, f"{cell}_func.sdc"), False)
+    sdc_text, _, _ = arc_context(os.path.join(views, f"{cell}_func.sdc"), False, port_exceptions=True)
     if keep_driving_cell:
         sdc_text += "set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]\n"
     sdc = os.path.join(work, f"write_{corner}.sdc")
