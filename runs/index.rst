@@ -454,7 +454,7 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, 862 rules); density: 12 minimum-density rules fail (no fill)
      - decap reach 0.352 ns against 1.32 ns
    * - views-1, all four levels
-     - release 3.0's layouts (1645212), scripts of 90e4118
+     - release 3.0's layouts (1645212), scripts of f18e517
      - hand-off views: timing models against flat timing, revision C's views named ``alrescha_c``
      -
      -

@@ -3,11 +3,11 @@ Views 1
 
 The first full run of the hand-off views' two checks: the timing models against flat timing at the four levels and
 three corners, and revision C's views under the cell name ``alrescha_c`` against the same views written without the
-rename. The scripts are commit 90e4118's; the layouts are release 3.0's (the routed databases and GDS of run
+rename. The scripts are commit f18e517's; the layouts are release 3.0's (the routed databases and GDS of run
 release-7, commit 1645212, unchanged). The views sessions ran by the recipes of ``make views``, ``make eco-views``,
 ``make eco120-views`` and ``make c-views`` as ``make -n`` prints them (at commit b77c7cb, whose views sessions differ
-from 90e4118's only in also writing OpenROAD's timing models), on 2026-12-25 from 22:48 UTC at 8 threads; the models,
-the rename and both checks ran at 90e4118 from 23:02. Release 3.1's ``make signoff`` (run release-8) runs the same
+from f18e517's only in also writing OpenROAD's timing models), on 2026-12-25 from 22:48 UTC at 8 threads; the models,
+the rename and both checks ran at f18e517 from 23:15. Release 3.1's ``make signoff`` (run release-8) runs the same
 stages and checks from an empty build folder.
 
 What the views stage writes
@@ -36,7 +36,12 @@ Release 3.0's models came from ``write_timing_model`` in the OpenROAD views sess
 
 ``scripts/model_views.py write`` therefore writes each model with OpenSTA from the delivered netlist and SPEF (the
 output pins keep the capacitance of the port's wire, which the tables leave out), and gives every setup and hold
-value the difference between flat timing with the SDC's derates and without them, per port and edge.
+value the difference between flat timing with the SDC's derates and without them, per port and edge. The writer's
+context keeps the SDC's exceptions that start at ports alone (the resets' 8 ns bound and false hold), so the reset
+ports have a setup arc and no hold arc, as in release 3.0's models; the check compares no reset port. Against release
+3.0's models, the new ones have the same signal pins and arcs, no ``VDD`` and ``VSS`` pins (OpenROAD's had both, as
+signal inputs without arcs), and an ``area`` of the cells' sum (1,838,816 um2 at the base) where OpenROAD's had
+2,467,508 um2; the LEF gives the outline.
 
 The check (``scripts/model_views.py check``) reads one SDC in both contexts, made from the level's hand-off SDC:
 its clocks, case analysis, derates and port loads (0.010 pF), every constrained port given a delay of 0 against its
@@ -430,9 +435,9 @@ compares the two::
     rename_views: build/views/c/alrescha_c_func.sdc: 409 lines, 1 differ from alrescha_func.sdc, each in the name only
     rename_views: build/views/c/alrescha_c_shift.sdc: 494 lines, 1 differ from alrescha_shift.sdc, each in the name only
     rename_views: build/views/c/alrescha_c_spares.csv: 522 lines, 1 differ from alrescha_spares.csv, each in the name only
-    rename_views: build/views/c/alrescha_c_slow.lib: 3793 lines, 3 differ from alrescha_slow.lib, each in the name only
-    rename_views: build/views/c/alrescha_c_typ.lib: 3793 lines, 3 differ from alrescha_typ.lib, each in the name only
-    rename_views: build/views/c/alrescha_c_fast.lib: 3793 lines, 3 differ from alrescha_fast.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_slow.lib: 3779 lines, 3 differ from alrescha_slow.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_typ.lib: 3779 lines, 3 differ from alrescha_typ.lib, each in the name only
+    rename_views: build/views/c/alrescha_c_fast.lib: 3779 lines, 3 differ from alrescha_fast.lib, each in the name only
     rename_views: build/views/c/alrescha_c_slow.spef: 1514597 lines, 1 differ from alrescha_slow.spef, each in the name only
     rename_views: build/views/c/alrescha_c_typ.spef: 1514597 lines, 1 differ from alrescha_typ.spef, each in the name only
     rename_views: build/views/c/alrescha_c_fast.spef: 1514597 lines, 1 differ from alrescha_fast.spef, each in the name only
