@@ -377,7 +377,9 @@ Timing models
 
 The timing models and the functional SDC are written without the ports' driving cell, because a model counts that
 cell into every arc and your die adds its own driver. The shift SDC keeps sg13g2_buf_2 on every input. The models
-carry the clock tree's insertion delay: read them with ideal clocks at the block's clock pins.
+carry the clock tree's insertion delay: read them with ideal clocks at the block's clock pins. They have signal pins
+only (the LEF has the supply pins), and their ``area`` is the sum of the block's cells; the LEF gives the outline.
+The reset ports have setup arcs and no hold arcs, as the SDC makes their hold false.
 
 ``scripts/model_views.py write`` writes each corner's model with OpenSTA's ``write_timing_model`` from the delivered
 netlist and SPEF, in the context of the hand-off SDC without its derates. Each output pin carries the capacitance of
