@@ -85,6 +85,18 @@ of its release.
      - 2341fe6
      - revision B: base, ECO 115, ECO 120
      - 0x41480002
+   * - 2.2
+     - 98786cb
+     - revision B as 2.1, every ECO round signed off
+     - 0x41480002
+   * - 3.0
+     - 1645212
+     - revision B as 2.2; revision C
+     - 0x41480002; 0x41480003
+   * - 3.1
+     - f18e517
+     - the layouts of 3.0; revision C's views named ``alrescha_c``; new timing models
+     - 0x41480002; 0x41480003
 
 Outline and orientation
 -----------------------

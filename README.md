@@ -15,11 +15,10 @@ Specification, Interface, Integration Notes and Design Review.
 
 ## Targets and results
 
-Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated by release
-2.2's run release-6 at commit 98786cb and release 3.0's run release-7 at commit 1645212 from an empty build folder.
-Revision C's come from its sixth sign-off (run signoff-c-3, commit 8661480) in a clean clone, repeated by
-release-7. Each level is one flat block, so its own timing is the flat timing. SRAM figures rest on the kit's
-Liberty views of the macros.
+Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated from an
+empty build folder by runs release-6 (98786cb), release-7 (1645212) and release-8 (f18e517). Revision C's come from
+run signoff-c-3 (8661480) in a clean clone, repeated by release-7 and release-8. Each level is one flat block, so
+its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
@@ -60,8 +59,8 @@ Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and ngspice for `make dec
 
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs a level off. The project's own checks
 cover the targets that `signoff` does not measure (clock tree, floorplan and decap, heavy-edge decap, scan shift,
-clock gates, frozen cells, SDC period, macro reset, four-state reset). `make signoff` builds every level from a clean
-checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
+clock gates, frozen cells, SDC period, macro reset, four-state reset, the hand-off views' timing models against flat
+timing and revision C's renamed views). `make signoff` builds every level from a clean checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
 ECO round. Revision C (`make signoff-c`, in `build/c/`) runs beside revision B's levels. With `RECORD=--record` it also writes `signoff`'s figures to `runs/signoff.csv`, which every later run is
 checked against. A build writes only under `build/`; `make pictures` copies the layout pictures into `runs/`.
 
@@ -90,16 +89,19 @@ release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, sec
 | 2.1 | 2341fe6 | revision B at 110, 115 and 120 MHz | release-5 |
 | 2.2 | 98786cb | 2.1 with every ECO round signed off and proved equivalent | release-6 |
 | 3.0 | 1645212 | 2.2 unchanged, and revision C at 115 MHz (ID 0x41480003) | release-7 |
+| 3.1 | f18e517 | 3.0's layouts; revision C's views named `alrescha_c`; models with on-chip variation | release-8 |
 
 ## Open items
 
 - Revision C's macro clock window holds with 0.04 ns to spare (calibration macro, signoff-c-3): the fix stage
   reads the window with its new nets estimated, and routed, the calibration capture flops spread 0.10 ns against
   0.04 ns in its reading. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
-- The hand-off Liberty views are written with the SDC's `set_driving_cell` on the inputs, so each input arc may
-  carry the driver's delay; not measured against flat timing here.
-- Revision C's top module is named `alrescha`, as the block's bench instantiates it; its GDS top cell has revision
-  B's name. On revision C, IHP's extra rules pass and the decap reach is 0.352 ns against 1.32 ns (checks-c-1).
+- The timing models agree with flat timing at four levels and three corners (views-1): setup and hold within 0.05
+  ps, clock to output within 1 ps, against max(20 ps, 2%). Their setup and hold variation is taken from flat timing
+  (write_timing_model leaves derates out), so that part is not independent. Release 3.0's models lacked it (up to
+  363 ps short) and read clock to output 38 to 61 ps late.
+- Revision C's RTL and layout keep the module name `alrescha` (the bench's top); its views name the cell
+  `alrescha_c`, equal but for the name (views-1). Its extra rules pass, decap reach 0.352 ns of 1.32 (checks-c-1).
 - Mutants 102 and 108 (reset values) survive within the bars; they show only after a pixel reset under 125 ns.
   Revision C's draw has the same two (101, 107); tests/check_line_store_c.sh catches 101 on the line store alone.
 - 14 of 66 probed clock-gate faults escape both benches; they hold gates open and change power only.
@@ -113,7 +115,8 @@ release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, sec
 - At 120 MHz the margin is +0.044 ns; sizing estimates came out up to 0.28 ns off after routing, and
   `repair_timing`'s buffer moves crash on this layout (eco120-1 to -3).
 - The own checks run at each level's last round only; earlier rounds have `signoff` alone (rounds-1).
-- `make -n signoff` runs the sign-offs, since its recipes call `$(MAKE)` (rounds-1).
+- `make -n signoff` prints the sub-makes and runs nothing; their own dry runs list every stage, as a dry run cannot
+  judge a content stamp.
 - Revision A (releases 1.0 to 1.2) would need 1.349 nF of decap by the heavy-edge method, against its 1.061 nF.
 - The macro's fast Liberty view is at -55 C against the cells' -40 C.
 - Scan capture is not simulated. The bench models one changed table word per frame.
