@@ -633,7 +633,7 @@ check's SDC reading, on small views and SDCs that the tests write. Each project 
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
 checks, the model check and its bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
 (``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line
-``N passed, M failed``. Run release-6 gives the count on a clean clone of commit 98786cb.
+``N passed, M failed``; run release-8 gives the count on a clean clone of commit dfbd63b (35 passed, 0 failed).
 
 Rebuilding a release
 --------------------

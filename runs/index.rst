@@ -463,6 +463,16 @@ router's own markers unless the row says KLayout.
      -
      - models pass max(20 ps, 2%) at 4 levels and 3 corners: setup and hold within 0.05 ps, clock to output within
        1 ps; release 3.0's models up to 363 ps short on setup and hold; renamed GDS XOR empty
+   * - release-8, revisions B and C
+     - f18e517
+     - sign-off, every ECO round and release bars, release 3.0's layouts with new views
+     - +0.236, +0.118, +0.044; +0.099 ns
+     - 0
+     - +0.034; +0.061 ns
+     - 0
+     - 0 (KLayout, main rules)
+     - one make signoff on an empty folder; revision B's 16 DEFs and revision C's three equal to release-7; model
+       check passing at four levels
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.
