@@ -303,9 +303,9 @@ Timing budgets of the scan ports are in the Alrescha-HDR Specification, section 
 Views
 -----
 
-Revision B's three levels and revision C each have a views folder. Every text view is written from the level's
-signed-off routed database, one OpenROAD session a corner (``flow/scripts/views.tcl``), and the GDS is the signed-off
-layout. Use the views of the revision and level that your die takes, and never mix the files of two of them.
+Revision B's three levels and revision C each have a views folder. The LEF, DEF, netlist, SPEF, SDCs and spare list
+are written from the level's signed-off routed database, one OpenROAD session a corner (``flow/scripts/views.tcl``),
+the timing models from those views (section Timing models), and the GDS is the signed-off layout. Use the views of the revision and level that your die takes, and never mix the files of two of them.
 
 Views of revision B
 ~~~~~~~~~~~~~~~~~~~
@@ -399,7 +399,7 @@ the port's wire, which the clock-to-output tables leave out. ``write_timing_mode
 so the setup and hold values that it writes carry none of the block's on-chip variation, which a top cannot add by
 derating the model: each setup and hold value gets the difference between flat timing with the SDC's derates (5%)
 and without them, per port and edge. Derate the model's delay arcs at your top as your cells (5% in this block's
-constraints), and leave its setup and hold values underated.
+constraints), and leave its setup and hold values without a derate.
 
 The model check (``scripts/model_views.py check``, run by ``make signoff`` at every level) compares each corner's
 model with OpenSTA's flat timing on the level's netlist and SPEF, in the context of its hand-off SDC: its clocks,
