@@ -418,7 +418,8 @@ Bad inputs
     model_views_bad: 4 passed, 0 failed
 
 The model written with the flow SDC's driving cell (``sg13g2_buf_2``) on every input, given the variation as the
-hand-off models are, missed in every port group. ``tests/model_views_sdc_bad.sh`` (in CI) stops the check's SDC
+hand-off models are, missed in every port group: 582 of the 596 arcs, setup and hold by 60 to 64 ps and clock to
+output by 82 to 91 ps. ``tests/model_views_sdc_bad.sh`` (in CI) stops the check's SDC
 reading on an unknown command, a port delay in another form, one clock and a missing SDC.
 
 Revision C's views under its own name
