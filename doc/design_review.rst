@@ -121,8 +121,9 @@ the derivative with three 1024x64 macros on a smaller die.
      - With `clk_pix` stopped and `rst_pix_n` high, a table access waited for an acknowledge forever, because the
        reset state still showed the domain running.
      - high
-     - A time-out of 33 `clk_reg` cycles ends the access without effect and withdraws the request; pixel-domain
-       accesses are refused until a heartbeat of the restarted clock shows that the old request has drained.
+     - A time-out of 33 `clk_reg` cycles ends the access, reported without effect (for a write, see the Interface,
+       section When requests meet), and withdraws the request; pixel-domain accesses are refused until a heartbeat of
+       the restarted clock shows that the old request has drained.
      - bench run `clock_stop`
    * - A1
      - The plan's window held five rows, but the row at distance 1 that is not the partner row belongs to the

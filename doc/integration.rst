@@ -254,7 +254,7 @@ Register programming
 
 After power-up, bring the block into operation as follows:
 
-1. Run both clocks, with `clk_pix` at 100 MHz or more, and hold `scan_mode` and `scan_en` at 0.
+1. Run both clocks, with `clk_pix` at 100 to 120 MHz, and hold `scan_mode` and `scan_en` at 0.
 2. Assert both resets for their minimum length and release them.
 3. Read STATUS (0x003) until PIX_IN_RESET is 0, because calibration table and pixel status accesses complete
    without effect while the pixel domain is in reset.

@@ -182,12 +182,13 @@ ends.
      - the current frame ends after its last complete line, and the new frame is lost
    * - 6
      - VBLANK_SHORT
-     - a `pix_in_sof` pixel during the vertical flush, within 3900 cycles after the `pix_in_eof` pixel
+     - a `pix_in_sof` pixel during the vertical flush, within 3900 cycles after the `pix_in_eof` pixel or, after
+       SOF_EARLY, before the 3896th cycle after the `pix_in_sof` pixel that ended the frame
      - the pixel is ignored, so the new frame is lost
    * - 7
      - EOF_MISSING
      - row 1279 ends without `pix_in_eof`
-     - the frame ends after row 1279
+     - the frame ends after row 1279, as if column 1919 of row 1279 had carried `pix_in_eof`
    * - 8
      - FRAME_SIZE
      - a frame ends on an even row or before row 3 (H odd or H < 4)
@@ -207,7 +208,9 @@ Every output line is 1920 gapless cycles with `hdr_out_valid` high. `hdr_out_sol
 column 1919, `hdr_out_sof` column 0 of row 0 and `hdr_out_eof` column 1919 of the last row. The markers and
 `hdr_out_data` are 0 while `hdr_out_valid` is low. Output pixel (r, c) is on the ports exactly 20 cycles after
 input pixel (r + 2, c + 2) was, and the last two pixels of a line and the last two rows of a frame follow at the same
-distance from the flush cycles that stand in for the missing input. The output has as many rows as the input frame.
+distance from the flush cycles that stand in for the missing input. The flush cycles of a line are the four cycles
+after its column 1919. The two flush rows of a frame, 1924 cycles each, follow the last line's flush cycles at once.
+The output has as many rows as the input frame.
 
 Pixel function
 --------------
@@ -351,8 +354,9 @@ clipped to full scale, sets PIX_FLAGS.SPD_CLIP, whatever its weight ``w``: the f
 was exceeded and that it can shorten the SPD exposure. A scaled sample of exactly 1048575 does not set it. Only
 pixels that reach `hdr_out_data` are counted, so a frame without a clipped pixel leaves the flag as it was. The
 largest normalized SPD sample stays below full scale at a gain of 1.0, so a pixel clips only where the mismatch loop
-has raised its channel's gain. In a frame that breaks the input rules the pixel values are not defined, and neither
-is whether the flag is set.
+has raised its channel's gain. In a frame that breaks the input rules, the pixel values, the gains and the flag follow
+from the outcomes in Protocol errors. A FRAME_SIZE frame leaves its pixel values, and the gains and flag that follow
+from them, unspecified.
 
 To watch the flag over frames, read PIX_FLAGS, write 1 to clear it, and read it again once FRAME_COUNT has advanced
 by two. A pixel that clips between your read and your clear is not reported. This block reads 0x41480002 from ID,
@@ -405,14 +409,16 @@ without a request, and a write or read of an unused address completes normally (
    * - pixel domain in reset, or draining
      - exactly 1, without effect
    * - access in flight when `rst_pix_n` falls
-     - at most 4 after the fall, without effect
+     - at most 4 after the fall, normally or without effect (see Resets)
    * - pixel clock stopped without reset
      - 34 to 36 (the time-out), without effect
    * - any pixel-domain access behind configuration copies (one in flight and one queued at most)
-     - at most 72 more (about 10 more with the pixel clock running)
+     - at most 72 more (at most 12 more with the pixel clock running)
 
-These bounds hold for a pixel clock of 100 MHz or more against the 24 MHz register clock. Table and status
-accesses need a pixel clock well above the register clock, and at much lower pixel clock rates they can time out.
+These bounds hold for a pixel clock of 100 to 120 MHz against the 24 MHz register clock. Table and status accesses
+need a pixel clock well above the register clock, and at much lower pixel clock rates they can time out. A stop of
+the pixel clock that ends before the time-out only delays the access, which then completes normally within 36
+cycles or times out.
 
 Revision C keeps the table bound of 5 to 10 cycles, although its table access can wait one `clk_pix` cycle longer
 (see Calibration table). From the raised request to the pixel side's acknowledge it takes at most 2 + 6 + 2 = 10
@@ -420,12 +426,14 @@ Revision C keeps the table bound of 5 to 10 cycles, although its table access ca
 90 ns, ends within three `clk_reg` periods (125 ns), so the latest `reg_ack` comes in the same `clk_reg` cycle as
 in revision B.
 
-Without effect means that a write changes nothing, a read returns 0, and STATUS.PIX_ACCESS_FAILED is set. When a
-pixel-domain access or a copy times out, the block enters the draining state (STATUS.DRAINING). Until the pixel
-clock has run for at least 16 cycles with the old request withdrawn and the acknowledge low, or until a pixel reset
-has been seen, every pixel-domain access completes at once without effect, so a request that the stopped domain
-might still hold can never act later on a new one. STATUS.PIX_ACCESS_FAILED is set by host accesses only, never by
-a copy, which stays pending and is retried. Register-domain registers work normally in every state.
+Without effect means that a write changes nothing (for a write that times out, see When requests meet), a read
+returns 0, and STATUS.PIX_ACCESS_FAILED is set. When a pixel-domain access or a copy times out, the block enters the
+draining state (STATUS.DRAINING). Until the pixel clock has run for at least 16 cycles with the old request withdrawn
+and the acknowledge low, or until a pixel reset has been seen, every pixel-domain access completes at once without
+effect, so a request that the stopped domain might still hold can never act later on a new one. DRAINING ends at the
+latest once the pixel clock has run 64 cycles since the time-out, plus 6 `clk_reg` cycles. STATUS.PIX_ACCESS_FAILED
+is set by host accesses only, never by a copy, which stays pending and is retried. Register-domain registers work
+normally in every state.
 
 Registers
 ---------
@@ -441,15 +449,15 @@ to 959 are the 1920 columns, and pairs 960 to 1023 are storage that the pixel fu
 only the 32 bits of its word. The table contents are not reset by either reset, and are not defined after power-up,
 so you must load both tables before the first frame.
 
-You can read and write the table at any time, also during active video. The pixel pipeline reads each table word
-once a row, ahead of the columns that it serves, and has priority, so a host access waits at most one cycle for it.
-In revision C the pipeline reads the tables in two consecutive cycles of every four, so a host access can wait up to
-two `clk_pix` cycles. A read never changes the ratios that the pipeline uses. A write takes effect with the next
-pipeline read of its word after the write. Within the frame in progress, the rows up to that read use the old value
-and every later row the new one. Because the write and the row reads are not synchronized, the row at which the new
-value starts is not defined more closely than this: rows whose pixels had left before `reg_req` rose keep the old
-value, and rows whose columns arrive after `reg_ack` use the new one. Every frame that starts after the write's
-`reg_ack` uses the new value.
+You can read and write the table at any time, also during active video. The pixel pipeline reads each table word once
+a row, ahead of the columns that it serves, and has priority, so a host access waits at most one cycle for it. In
+revision C the pipeline reads the tables in two consecutive cycles of every four, so a host access can wait up to two
+`clk_pix` cycles. A read never changes the ratios that the pipeline uses. A write takes effect with the next pipeline
+read of its word after the write. Within the frame in progress, the output rows up to that read use the old value and
+every later output row the new one. Because the write and the row reads are not synchronized, the row at which the
+new value starts is not defined more closely than this: output rows whose pixels had left before `reg_req` rose keep
+the old value, and output rows r whose input row r + 2 reaches column 2k after `reg_ack` use the new one. Every frame
+that starts after the write's `reg_ack` uses the new value.
 
 Resets
 ------
@@ -474,19 +482,21 @@ run during and after a reset for the minimum length.
      - all register-domain registers, STATUS, the snapshot and a pending copy
      - the pixel domain: the frame in progress, shadows, staging, gains and tables
 
-While `rst_pix_n` is low, and for 8 or 9 `clk_pix` cycles after it rises (the release is synchronized, so the
-count depends on where it falls against the clock), `hdr_out_valid` is 0 and input pixels are ignored without error.
-The first `pix_in_sof` pixel from the tenth cycle on starts a frame. STATUS.PIX_IN_RESET is 1 from at
-most 3 `clk_reg` cycles after `rst_pix_n` falls until at most 3 `clk_reg` cycles after the pixel domain has left
-reset. While it is 1, table and pixel status accesses complete without effect. An access that is in flight when
-`rst_pix_n` falls ends the same way, and whether a table write in flight was written is not defined. The
-calibration macros are never left with an access cut short by the reset, so the other table words keep their
-values.
+While `rst_pix_n` is low, and for 8 or 9 `clk_pix` cycles after it rises (the release is synchronized, so the count
+depends on where it falls against the clock), `hdr_out_valid` is 0 and input pixels are ignored without error. The
+first `pix_in_sof` pixel from the tenth cycle on starts a frame. STATUS.PIX_IN_RESET is 1 from at most 3 `clk_reg`
+cycles after `rst_pix_n` falls until at most 3 `clk_reg` cycles after the pixel domain has left reset. While it is 1,
+table and pixel status accesses complete without effect. An access that the pixel domain has not served when
+`rst_pix_n` falls ends the same way, and whether a table write in flight was written is not defined. One that it has
+already served completes normally, with read data from before the reset. The calibration macros are never left with
+an access cut short by the reset, so the other table words keep their values.
 
 While `rst_reg_n` is low, and until 3 `clk_reg` cycles after it rises, `reg_ack` is 0 and requests wait. A request
-held high across the end of the reset completes after it. A pixel-domain access in flight when `rst_reg_n` falls
-either completes in the pixel domain or has no effect, and gets no acknowledge. A configuration copy in flight
-either completes or leaves the staging register as it was; both outcomes are allowed.
+held high across the end of the reset completes after it: as the release is synchronized, it counts as raised in the
+cycle that ends at the third `clk_reg` edge after the release, so a register-domain access held this way gets
+`reg_ack` in the cycle that ends at the fourth. A pixel-domain access in flight when `rst_reg_n` falls either
+completes in the pixel domain or has no effect, and gets no acknowledge. A configuration copy in flight either
+completes or leaves the staging register as it was; both outcomes are allowed.
 
 When requests meet
 ------------------
@@ -523,8 +533,8 @@ When requests meet
        flag
    * - PIX_FLAGS read or write while draining (STATUS.DRAINING is 1)
      - completes at once without effect, as above; the flag keeps its value
-   * - PIX_FLAGS write that times out
+   * - table, PIX_ERRORS or PIX_FLAGS write that times out
      - reported without effect, but if the pixel clock restarts without a pixel reset, the request that the stopped
-       domain holds can still clear the flag, as it can clear PIX_ERRORS
+       domain holds can still be carried out. Read a table word back before you rely on it
    * - `rst_reg_n` alone
      - PIX_FLAGS and PIX_ERRORS keep their values; only `rst_pix_n` clears them

@@ -747,10 +747,10 @@ odd read. One cycle stays free. The odd read falls in the cycle in which revisio
 The even-line word is captured one cycle before the odd-line word. The next group's even read replaces it while the
 group's last column still needs it, so it is copied into a second register (``first_copy``) when the odd word is
 captured, and the window reads the copy. This costs 128 flops more than revision B, and the window gets the same
-column in the same cycle as in revision B. Revision B's single capture gate becomes two gates for each macro, placed
-beside it so that the capture flops' clock stays close to the macro's own:
-`u_line_store.g_capture[0..1].u_clock_gate_first` for the even word (64 flops) and `u_clock_gate_second` for the odd
-word and the copy (128 flops). The assertion that no macro gets two accesses in one cycle stays.
+column in the same cycle as in revision B. Revision B's single capture gate becomes three gates for each macro,
+placed beside it so that the capture flops' clock stays close to the macro's own:
+`u_line_store.g_capture[0..1].u_clock_gate_first` for the even word, `u_clock_gate_second` for the odd word and
+`u_clock_gate_copy` for the copy, 64 flops each. The assertion that no macro gets two accesses in one cycle stays.
 
 Calibration
 ~~~~~~~~~~~
