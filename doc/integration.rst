@@ -583,7 +583,9 @@ cost: the sub-makes get no share of a parent's ``-j`` jobserver, and the flow is
    * - ``check-floorplan``, ``check-constraints``, ``check-clock``, ``check-scan``, ``check-clock-gate``,
        ``check-frozen-cells``
      - the project's own checks of the targets that `signoff` does not measure. ``check-floorplan`` holds the spare
-       cells to their plan, and with ``ROUTED_DB`` set the decap too.
+       cells to their plan, and with ``ROUTED_DB`` set the decap too. ``check-clock-gate`` and the activity
+       measurement that it takes its enabled fractions from read the RTL files, bench defines and macro models of
+       the design description that ``ALR_DESIGN`` names (``design.json`` unless set).
    * - ``decap-capacitance``
      - the capacitance of the kit's decap cells by AC analysis in ngspice
    * - ``bench-extra``
@@ -597,9 +599,14 @@ cost: the sub-makes get no share of a parent's ``-j`` jobserver, and the flow is
    * - ``c-check-floorplan``, ``c-check-constraints``, ``c-test-check-clock``, ``c-feed-points``
      - revision C's floorplan and constraint checks, the clock check's failure on a macro window that no tree meets,
        and its IR-drop feed points into ``signoff/alrescha_c_feed.toml``
+   * - ``c-register-activity``, ``c-check-clock-gate``, ``c-test-check-clock-gate``
+     - the workload activity (into ``build/c/activity``) and the clock-gate check on revision C's design description
+       (``designs/alrescha_c.json``: its RTL, bench and 1024x64 macro model), and the check's failure on the base
+       level's bad cases and on each kind of gate that revision C adds held open (line store capture gates first,
+       second and copy, and a calibration table gate)
    * - ``signoff-c``
-     - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml``, every own check of the base level, and
-       the rename check of its views
+     - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml``, every own check of the base level (the
+       clock-gate check with its bad cases included), and the rename check of its views
    * - (in the sign-off targets)
      - the model check of each level's timing models against flat timing (``scripts/model_views.py check``, report in
        ``build/model_check/LEVEL.txt``), and at the base its failure on bad models (``tests/model_views_bad.sh``)
@@ -629,7 +636,9 @@ clock-gate check on every gate, the register activity measurement, the full-size
 synthesis and the flow through placement, the constraint check of the placed design, and ``signoff run --early`` on
 the placed database at the three levels, and the SDC period check of the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
 check and the four-state reset check follow, then the bad-input tests of the views' rename check and of the model
-check's SDC reading, on small views and SDCs that the tests write. Each project check runs together with a test that shows it failing on a
+check's SDC reading, on small views and SDCs that the tests write. Revision C follows: `signoff` on its function
+(lock, design, bench), the line-store reset test, its workload activity, clock-gate check and the check's bad
+cases, and its flow through placement with the constraint, floorplan and early checks. Each project check runs together with a test that shows it failing on a
 bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
 checks, the model check and its bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
 (``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line

@@ -720,14 +720,15 @@ nearest 30,000. The counts are in the run records.
 Revision C
 ----------
 
-Revision C is a derivative of the block for a lower-cost logic die. It holds the line store and the calibration tables
-in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um each, 0.792 mm2) instead of six 512x64 macros
-(0.901 mm2). Function, ports, register map, clocks, modes, scan plan and clock gating are revision B's, except that
-the gates of the macro reads' capture registers are split by macro and by word. The targets are those of revision B
-at 115 MHz, and revision B stays as released beside it. The level is `alrescha_c`. Its top
-module in ``rtl/revision_c/alrescha.sv`` is also named `alrescha`, because the block's testbench instantiates the
-design under that name and the sign-off requires the design to stand as the testbench's `dut`. It takes revision B's
-units, with `alr_line_store_c` and `alr_calib_c` in place of the line store and the calibration, and the wrapper
+Revision C is a derivative of the block for a lower-cost logic die. It holds the line store and the calibration
+tables in three RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 x 336.46 um each, 0.792 mm2) instead of six 512x64
+macros (0.901 mm2). Function, ports, register map, clocks, modes, scan plan and clock gating are revision B's, except
+that the gates of the macro reads' capture registers are split by macro and by word, which gives 28 clock gates
+against revision B's 22; each is shut in blanking after the drain as in revision B (``make c-check-clock-gate``). The
+targets are those of revision B at 115 MHz, and revision B stays as released beside it. The level is `alrescha_c`.
+Its top module in ``rtl/revision_c/alrescha.sv`` is also named `alrescha`, because the block's testbench instantiates
+the design under that name and the sign-off requires the design to stand as the testbench's `dut`. It takes revision
+B's units, with `alr_line_store_c` and `alr_calib_c` in place of the line store and the calibration, and the wrapper
 `alr_sram_1024x64` ties off the BIST port and A_DLY as `alr_sram_512x64` does.
 
 ID reads 0x41480003 (block 0x4148, metal revision 0, version 3). `alr_regs` takes the value as its parameter BLOCK_ID,

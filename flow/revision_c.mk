@@ -28,6 +28,7 @@ c-feed-points:
 	FEED_DATABASE=$(C_FLOW_DIR)/6_final.odb FEED_OUTPUT=signoff/alrescha_c_feed.toml $(OPENROAD) scripts/feed_points.tcl
 
 .PHONY: c-feed-points c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views c-check-floorplan c-check-constraints c-test-check-clock signoff-c
+.PHONY: c-register-activity c-check-clock-gate c-test-check-clock-gate
 
 c-synth:
 	$(C_MAKE) synth
@@ -61,6 +62,22 @@ c-check-floorplan:
 c-check-constraints:
 	$(C_MAKE) check-constraints
 
+# Clock gates idle in blanking, on revision C's RTL, bench and 1024x64 macro model (designs/alrescha_c.json)
+# The workload's enabled fractions go to build/c/activity, where the check takes them from.
+C_DESIGN := designs/alrescha_c.json
+c-register-activity:
+	ALR_DESIGN=$(C_DESIGN) scripts/register_activity.sh rtl build/c/activity
+
+c-check-clock-gate:
+	ALR_DESIGN=$(C_DESIGN) scripts/check_clock_gate.sh rtl build/c/clock_gate build/c/activity
+
+# The check must fail on each bad case of the base level's test and on each kind of gate that revision C adds,
+# held open: the line store's first, second and copy capture gates and a calibration table gate
+C_NEW_GATES := 'u_line_store.g_capture[0].u_clock_gate_first' 'u_line_store.g_capture[0].u_clock_gate_second' \
+    'u_line_store.g_capture[1].u_clock_gate_copy' 'u_calib.g_table[1].u_clock_gate'
+c-test-check-clock-gate:
+	ALR_DESIGN=$(C_DESIGN) tests/check_clock_gate_bad.sh rtl build/c/clock_gate_bad $(C_NEW_GATES)
+
 # Sign-off of revision C: signoff in full and every own check of the base level
 C_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 signoff-c:
@@ -77,6 +94,7 @@ signoff-c:
 	$(C_MAKE) check-floorplan ROUTED_DB=$(C_FLOW_DIR)/6_final.odb || status=1; \
 	tests/check_floorplan_c_bad.sh $(C_FLOW_DIR) || status=1; \
 	tests/check_line_store_c.sh || status=1; \
+	$(SUBMAKE) --no-print-directory c-register-activity c-check-clock-gate c-test-check-clock-gate || status=1; \
 	ALR_LEVEL=c scripts/heavy_edge.sh $(C_FLOW_DIR)/6_final.odb $(C_SIGNOFF_OUT) || status=1; \
 	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist $(C_MAKE) check-scan SCAN_DB=$(C_FLOW_DIR)/6_final.odb SCAN_LEVEL=c || status=1; \
 	NETLIST=$(C_SIGNOFF_OUT)/layout/final.v LIBERTY="$(C_LIBERTY)" ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist ALR_MACRO_COUNT=3 \

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Clock gate check in Icarus
 #
-# Usage: scripts/check_clock_gate.sh [RTL_DIR [WORK_DIR [ACTIVITY_DIR]]]
+# Usage: [ALR_DESIGN=DESIGN_JSON] scripts/check_clock_gate.sh [RTL_DIR [WORK_DIR [ACTIVITY_DIR]]]
+# The design description (design.json unless ALR_DESIGN names another, such as designs/alrescha_c.json) gives the
+# RTL files and the macros, whose Verilog and Liberty models are the kit's; each RTL file is taken from RTL_DIR at
+# its path under rtl/. The workload activity is measured by scripts/register_activity.sh with the same description.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,23 +21,39 @@ activity=${3:-build/activity}
 for tool in python3 yosys iverilog vvp timeout sha256sum; do
   command -v $tool >/dev/null || fail "$tool missing"
 done
+export ALR_DESIGN=${ALR_DESIGN:-design.json}
+[ -s "$ALR_DESIGN" ] || fail "no design description $ALR_DESIGN"
 kit=${FLOW_HOME:-}/platforms/ihp-sg13g2/verilog
-libs="${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib ${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$ALR_DESIGN") \
+  || fail "cannot read the macros of $ALR_DESIGN"
+[ -n "$macros" ] || fail "no macro in $ALR_DESIGN"
+libs="${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+macro_models=""
+for macro in $macros; do
+  libs="${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/${macro}_typ_1p20V_25C.lib $libs"
+  macro_models="$macro_models $kit/$macro.v"
+done
 sram_core=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-for model in "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core" $libs; do
+for model in "$kit/sg13g2_stdcell.v" $macro_models "$sram_core" $libs; do
   [ -s "$model" ] || fail "no model $model"
 done
 mkdir -p "$work"
 
-# Take the RTL files in the order of design.json from the given folder
-files=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f)) for f in json.load(open('design.json'))['files']))" "$rtl_dir") \
-  || fail "cannot read the file list of design.json"
+# Take the RTL files in the order of the design description from the given folder
+files=$(python3 -c "
+import json, os, sys
+files = json.load(open(sys.argv[1]))['files']
+outside = [f for f in files if not f.startswith('rtl/')]
+if outside:
+    sys.exit('RTL files outside rtl/: ' + ' '.join(outside))
+print(' '.join(os.path.join(sys.argv[2], f[len('rtl/'):]) for f in files))" "$ALR_DESIGN" "$rtl_dir") \
+  || fail "cannot read the file list of $ALR_DESIGN"
 for file in $files; do
   [ -s "$file" ] || fail "no RTL file $file"
 done
 
 # Find every clock gate of the RTL
-echo "check_clock_gate: reading the RTL of $rtl_dir"
+echo "check_clock_gate: reading the RTL of $rtl_dir as listed in $ALR_DESIGN"
 rm -f "$work/netlist.json" "$work/gate_list.svh" "$work/gate_edges.svh"
 yosys -q -l "$work/yosys.log" -p "read_liberty -lib $libs; read_slang --top alrescha --blackboxed-module alr_clock_gate $files; hierarchy -top alrescha; proc; write_json $work/netlist.json" \
   > /dev/null 2>&1 || { grep -i "error" "$work/yosys.log" | head -10; fail "yosys could not read the RTL"; }
@@ -44,7 +63,7 @@ python3 scripts/register_activity.py gates "$work/netlist.json" "$work" || fail 
 echo "check_clock_gate: compiling the RTL of $rtl_dir"
 rm -f "$work/clock_gate.vvp"
 iverilog -g2012 -DFUNCTIONAL -I "$work" -o "$work/clock_gate.vvp" -s clock_gate_tb tests/clock_gate/clock_gate_tb.sv $files \
-  "$kit/sg13g2_stdcell.v" "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core" > "$work/compile.log" 2>&1 \
+  "$kit/sg13g2_stdcell.v" $macro_models "$sram_core" > "$work/compile.log" 2>&1 \
   || { grep -v "sorry:" "$work/compile.log" | head -20; fail "compile"; }
 
 # Simulate and read the verdict

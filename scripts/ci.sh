@@ -71,6 +71,9 @@ step test-model-views-sdc tests/model_views_sdc_bad.sh build/ci/model_views_sdc_
 # Revision C: bench, flow through placement with its checks, and the early sign-off
 step function-c signoff_step signoff/alrescha_c.toml build/ci/function_c --only lock,design,bench
 step line-store-c tests/check_line_store_c.sh build/ci/line_store_c
+step register-activity-c make c-register-activity
+step clock-gate-c make c-check-clock-gate
+step test-clock-gate-c make c-test-check-clock-gate
 step place-c make c-place
 step constraints-c make c-check-constraints
 step floorplan-c make c-check-floorplan

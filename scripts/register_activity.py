@@ -2,6 +2,7 @@
 # Register and clock gate activity
 
 import json
+import os
 import re
 import sys
 
@@ -24,7 +25,8 @@ def int_parameter(value):
 # Netlist structure
 
 def read_structure(netlist_path):
-    macros = json.load(open("design.json"))["macros"]
+    # The macros of the design description that the calling script names (design.json by default)
+    macros = json.load(open(os.environ.get("ALR_DESIGN", "design.json")))["macros"]
     design = json.load(open(netlist_path))
     if TOP not in design["modules"]:
         raise Failure(f"no module {TOP} in {netlist_path}")

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Register activity on the workload
 #
-# Usage: scripts/register_activity.sh [RTL_DIR [OUT_DIR]]
+# Usage: [ALR_DESIGN=DESIGN_JSON] scripts/register_activity.sh [RTL_DIR [OUT_DIR]]
+# The design description (design.json unless ALR_DESIGN names another, such as designs/alrescha_c.json) gives the
+# RTL files, the bench and its defines, and the macros, whose Verilog and Liberty models are the kit's. Each RTL file
+# is taken from RTL_DIR at its path under rtl/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,22 +21,34 @@ work=$out/work
 for tool in python3 yosys verilator timeout sha256sum; do
   command -v $tool >/dev/null || fail "$tool missing"
 done
-[ -s design.json ] || fail "no design.json"
+export ALR_DESIGN=${ALR_DESIGN:-design.json}
+[ -s "$ALR_DESIGN" ] || fail "no design description $ALR_DESIGN"
 kit=${FLOW_HOME:-}/platforms/ihp-sg13g2
 sram_core=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-for model in "$kit/verilog/sg13g2_stdcell.v" "$kit/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core"; do
+macro_models=$(python3 -c "import json, sys; print(' '.join(f'{sys.argv[2]}/verilog/{m}.v' for m in json.load(open(sys.argv[1]))['macros']))" "$ALR_DESIGN" "$kit") \
+  || fail "cannot read the macros of $ALR_DESIGN"
+[ -n "$macro_models" ] || fail "no macro in $ALR_DESIGN"
+for model in "$kit/verilog/sg13g2_stdcell.v" $macro_models "$sram_core"; do
   [ -s "$model" ] || fail "no model $model"
 done
 rm -rf "$work" "$out/registers.tsv" "$out/gates.tsv" "$out/rtl.sha256"
 mkdir -p "$work" || fail "cannot make $work"
 
-# Take the RTL and bench files of design.json, the RTL from the given folder
-rtl=$(python3 -c "import json, os, sys; print(' '.join(os.path.join(sys.argv[1], os.path.basename(f)) for f in json.load(open('design.json'))['files']))" "$rtl_dir") \
-  || fail "cannot read the file list of design.json"
-bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
-  || fail "cannot read the bench files of design.json"
-libs=$(python3 -c "import json, sys; print(' '.join(f'{sys.argv[1]}/lib/{m}_typ_1p20V_25C.lib' for m in json.load(open('design.json'))['macros']))" "$kit") \
-  || fail "cannot read the macros of design.json"
+# Take the RTL and bench files of the design description, the RTL from the given folder
+rtl=$(python3 -c "
+import json, os, sys
+files = json.load(open(sys.argv[1]))['files']
+outside = [f for f in files if not f.startswith('rtl/')]
+if outside:
+    sys.exit('RTL files outside rtl/: ' + ' '.join(outside))
+print(' '.join(os.path.join(sys.argv[2], f[len('rtl/'):]) for f in files))" "$ALR_DESIGN" "$rtl_dir") \
+  || fail "cannot read the file list of $ALR_DESIGN"
+bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$ALR_DESIGN") \
+  || fail "cannot read the bench files of $ALR_DESIGN"
+defines=$(python3 -c "import json, sys; print(' '.join(f'-D{k}={v}' for k, v in json.load(open(sys.argv[1]))['bench'].get('defines', {}).items()))" "$ALR_DESIGN") \
+  || fail "cannot read the bench defines of $ALR_DESIGN"
+libs=$(python3 -c "import json, sys; print(' '.join(f'{sys.argv[2]}/lib/{m}_typ_1p20V_25C.lib' for m in json.load(open(sys.argv[1]))['macros']))" "$ALR_DESIGN" "$kit") \
+  || fail "cannot read the macros of $ALR_DESIGN"
 libs="$libs $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 for file in $rtl $bench $libs; do
   [ -s "$file" ] || fail "no file $file"
@@ -52,8 +67,8 @@ python3 scripts/register_activity.py structure "$work/netlist.json" "$work/struc
 # Build the bench with the monitor bound into it
 echo "register_activity: building the bench with the monitor"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-  --x-initial unique --x-assign unique --top-module alrescha_tb -o bench --Mdir "$work/obj" \
-  "$kit/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram_core" "$kit/verilog/sg13g2_stdcell.v" $rtl $bench \
+  --x-initial unique --x-assign unique --top-module alrescha_tb -o bench --Mdir "$work/obj" $defines \
+  $macro_models "$sram_core" "$kit/verilog/sg13g2_stdcell.v" $rtl $bench \
   "$work/alr_activity_monitor.sv" > "$work/build.log" 2>&1 \
   || { grep "%Error" "$work/build.log" | head -10; fail "the bench with the monitor does not build"; }
 [ -x "$work/obj/bench" ] || fail "no bench binary"

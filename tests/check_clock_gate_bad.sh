@@ -3,12 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Usage: tests/check_clock_gate_bad.sh [RTL_DIR [WORK_DIR]]
+# Usage: [ALR_DESIGN=DESIGN_JSON] tests/check_clock_gate_bad.sh [RTL_DIR [WORK_DIR [GATE ...]]]
+# Each case runs the check with the same design description (design.json unless ALR_DESIGN names another). Besides
+# the largest gate other than the window and pipe gates, each named GATE is held open in a case of its own.
 rtl_source=${1:-rtl}
 work=${2:-build/benchgaps/clock_gate_bad}
+named_gates=("${@:3}")
+export ALR_DESIGN=${ALR_DESIGN:-design.json}
 failures=0
 cases=0
 mkdir -p "$work"
+
+# The top and line store files of the design description, as paths under the RTL folder
+design_file() {
+  python3 -c "
+import json, os, sys
+files = [f[len('rtl/'):] for f in json.load(open(sys.argv[1]))['files'] if f.startswith('rtl/')]
+found = [f for f in files if os.path.basename(f).startswith(sys.argv[2])]
+if len(found) != 1:
+    sys.exit(f'{len(found)} files named {sys.argv[2]}* in {sys.argv[1]}')
+print(found[0])" "$ALR_DESIGN" "$1"
+}
+top_file=$(design_file alrescha.sv) || { echo "test_check_clock_gate: FAIL, no top file in $ALR_DESIGN"; exit 1; }
+store_file=$(design_file alr_line_store) || { echo "test_check_clock_gate: FAIL, no line store file in $ALR_DESIGN"; exit 1; }
+echo "test_check_clock_gate: $ALR_DESIGN: top $top_file, line store $store_file"
 
 # Run the check on a copy and expect it to fail with the given message
 expect_failure() {
@@ -46,15 +64,60 @@ run_case() {
   expect_failure "$name" "$dir" "$expect"
 }
 
-run_case window_gate_open alrescha.sv "\.enable      (column_valid)" ".enable      (1'b1)" \
+# Run the check and the activity measurement with a doctored design description and expect both to fail
+run_design_case() {
+  local name=$1 change=$2 expect=$3
+  local dir=$work/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  python3 -c "
+import json, sys
+design = json.load(open(sys.argv[1]))
+exec(sys.argv[2])
+if design is not None:
+    json.dump(design, open(sys.argv[3], 'w'), indent=1)" "$ALR_DESIGN" "$change" "$dir/design.json" || {
+    echo "test_check_clock_gate: $name: cannot write the design description"
+    failures=$((failures + 1))
+    cases=$((cases + 1))
+    return
+  }
+  echo "test_check_clock_gate: $name: $change"
+  local script output status
+  for script in scripts/check_clock_gate.sh scripts/register_activity.sh; do
+    cases=$((cases + 1))
+    if [ $script = scripts/check_clock_gate.sh ]; then
+      output=$(ALR_DESIGN=$dir/design.json $script "$rtl_source" "$dir/sim" "$dir/activity" 2>&1)
+    else
+      output=$(ALR_DESIGN=$dir/design.json $script "$rtl_source" "$dir/activity" 2>&1)
+    fi
+    status=$?
+    echo "$output" | grep -E "FAIL|PASS|no model|no design|outside|yosys|compile" | tail -3
+    if [ $status -ne 0 ] && echo "$output" | tail -1 | grep -q ": FAIL$" && echo "$output" | grep -Eq "$expect"; then
+      echo "test_check_clock_gate: $name: $script failed as it should"
+    else
+      echo "test_check_clock_gate: $name: $script did not fail as expected (status $status)"
+      failures=$((failures + 1))
+    fi
+  done
+}
+
+# The design description's macro, file list and presence
+other_macro=RM_IHPSG13_1P_1024x64_c2_bm_bist
+grep -q "$other_macro" "$ALR_DESIGN" && other_macro=RM_IHPSG13_1P_512x64_c2_bm_bist
+run_design_case other_macro "design['macros'] = ['$other_macro']" "yosys could not read the RTL|does not build"
+run_design_case no_macro_model "design['macros'] = ['RM_IHPSG13_1P_0x64_missing']" "no model .*RM_IHPSG13_1P_0x64_missing"
+run_design_case file_outside_rtl "design['files'][-1] = 'tb/' + design['files'][-1]" "RTL files outside rtl/"
+run_design_case no_design "design = None" "no design description"
+
+run_case window_gate_open "$top_file" "\.enable      (column_valid)" ".enable      (1'b1)" \
   "gated edges after the drain: [1-9][0-9]* in line blanking, [1-9][0-9]* in frame blanking"
-run_case pipe_gate_open alrescha.sv "\.enable      (pipe_enable)" ".enable      (1'b1)" \
+run_case pipe_gate_open "$top_file" "\.enable      (pipe_enable)" ".enable      (1'b1)" \
   "gated edges after the drain: [1-9][0-9]* in line blanking, [1-9][0-9]* in frame blanking"
-run_case early_valid_set alr_line_store.sv "early_valid <= 1'b0;" "early_valid <= 1'b1;" \
+run_case early_valid_set "$store_file" "early_valid <= 1'b0;" "early_valid <= 1'b1;" \
   "error at cycle [0-9]+: line store valid 1"
 
 # Add a gate of another name, held open, that the check must find by structure
-run_case added_gate_open alrescha.sv "^endmodule" \
+run_case added_gate_open "$top_file" "^endmodule" \
   "  logic clk_spare;\n  logic [15:0] spare_count;\n\n  alr_clock_gate u_clock_gate_spare (\n    .clk         (clk_pix),\n    .enable      (1'b1),\n    .test_enable (scan_en),\n    .gated_clk   (clk_spare)\n  );\n\n  always_ff @(posedge clk_spare) spare_count <= spare_count + 16'd1;\n\nendmodule" \
   "u_clock_gate_spare over the limit in [1-9][0-9]* blanking windows"
 
@@ -70,11 +133,16 @@ else
   echo "test_check_clock_gate: good_rtl: the check failed on $rtl_source"
   failures=$((failures + 1))
 fi
-dir=$work/found_gate_open
-rm -rf "$dir"
-mkdir -p "$dir"
-cp -r "$rtl_source" "$dir/rtl"
-found=$(python3 -B - "$work/good/sim/netlist.json" "$dir/rtl" <<'EOF'
+# Hold a gate open: its enable is replaced at the instance's source line, found in the netlist of the passing run.
+# With no name given, the gate is the largest besides the window and pipe gates.
+hold_open() {
+  local name=$1 wanted=$2
+  local dir=$work/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$rtl_source" "$dir/rtl"
+  local found status
+  found=$(python3 -B - "$work/good/sim/netlist.json" "$rtl_source" "$dir/rtl" "$wanted" <<'EOF'
 import json
 import os
 import re
@@ -82,16 +150,25 @@ import sys
 sys.path.insert(0, "scripts")
 import register_activity
 
-netlist = sys.argv[1]
+netlist, source_dir, copy_dir, wanted = sys.argv[1:5]
 gates = [g for g in register_activity.read_structure(netlist)["gates"]
          if g["name"] not in ("u_clock_gate_window", "u_clock_gate_pipe")]
+if wanted:
+    gates = [g for g in gates if g["name"] == wanted]
+    if not gates:
+        print(f"no gate {wanted} in {netlist}", file=sys.stderr)
+        sys.exit(1)
 if not gates:
     print("none")
     sys.exit(0)
 gate = max(gates, key=lambda g: (g["flops"], g["name"]))
 cell = json.load(open(netlist))["modules"]["alrescha"]["cells"][gate["name"]]
 source, line = re.match(r"(.*):([0-9]+)\.", cell["attributes"]["src"]).groups()
-path = os.path.join(sys.argv[2], os.path.basename(source))
+relative = os.path.relpath(source, source_dir)
+if relative.startswith(".."):
+    print(f"source {source} is outside {source_dir}", file=sys.stderr)
+    sys.exit(1)
+path = os.path.join(copy_dir, relative)
 text = open(path).read().split("\n")
 start = int(line) - 1
 for number in range(start, min(start + 20, len(text))):
@@ -108,25 +185,32 @@ for number in range(start, min(start + 20, len(text))):
         break
     text[number] = text[number][:opening] + "(1'b1" + text[number][end:]
     open(path, "w").write("\n".join(text))
-    print(gate["name"], os.path.basename(path), number + 1)
+    print(gate["name"], relative, number + 1)
     sys.exit(0)
 print("no enable connection found after", source, line, file=sys.stderr)
 sys.exit(1)
 EOF
 )
-status=$?
-if [ $status -ne 0 ]; then
-  echo "test_check_clock_gate: found_gate_open: cannot patch the gate's enable"
-  failures=$((failures + 1))
-  cases=$((cases + 1))
-elif [ "$found" = "none" ]; then
-  echo "test_check_clock_gate: found_gate_open: $rtl_source has no gate besides the window and pipe gates, so added_gate_open stands for it"
-else
-  read -r gate file line <<< "$found"
-  echo "test_check_clock_gate: found_gate_open: $gate held open at $file line $line"
-  expect_failure found_gate_open "$dir" \
-    "${gate//\[/\\[} over the limit in [1-9][0-9]* blanking windows"
-fi
+  status=$?
+  if [ $status -ne 0 ]; then
+    echo "test_check_clock_gate: $name: cannot patch the gate's enable"
+    failures=$((failures + 1))
+    cases=$((cases + 1))
+  elif [ "$found" = "none" ]; then
+    echo "test_check_clock_gate: $name: $rtl_source has no gate besides the window and pipe gates, so added_gate_open stands for it"
+  else
+    local gate file line
+    read -r gate file line <<< "$found"
+    echo "test_check_clock_gate: $name: $gate held open at $file line $line"
+    expect_failure "$name" "$dir" \
+      "${gate//\[/\\[} over the limit in [1-9][0-9]* blanking windows"
+  fi
+}
+
+hold_open found_gate_open ""
+for gate in "${named_gates[@]}"; do
+  hold_open "open_$(echo -n "$gate" | tr -c 'A-Za-z0-9_' '_')" "$gate"
+done
 
 if [ $failures -eq 0 ]; then
   echo "test_check_clock_gate: PASS, $cases cases as expected"
