@@ -63,6 +63,8 @@ clock gates, frozen cells, SDC period, macro reset, four-state reset, the hand-o
 timing and revision C's renamed views). `make signoff` builds every level from a clean checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
 ECO round. Revision C (`make signoff-c`, in `build/c/`) runs beside revision B's levels. With `RECORD=--record` it also writes `signoff`'s figures to `runs/signoff.csv`, which every later run is
 checked against. A build writes only under `build/`; `make pictures` copies the layout pictures into `runs/`.
+Metal revision 1's scripts, patches, make rules and tests (`eco/fix1/`) stay in the tree outside the build and CI;
+they run at commit 981815b (release 1.2), where the make rules are `flow/fix1.mk` and the tests are in `tests/`.
 
 The test command, which `.ci/run` also calls, ends with a line `N passed, M failed`:
 
