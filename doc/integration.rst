@@ -634,15 +634,16 @@ The test command ``make ci`` (also called by ``.ci/run``) first runs `signoff` o
 the extra bench (``signoff run signoff/alrescha.toml --only lock,design,bench,coverage,mutants``). It then runs the
 clock-gate check on every gate, the register activity measurement, the full-size frame without an end of frame,
 synthesis and the flow through placement, the constraint check of the placed design, and ``signoff run --early`` on
-the placed database at the three levels, and the SDC period check of the three levels. The floorplan and scan checks (spare cells included), the macro fan-in reset
-check and the four-state reset check follow, then the bad-input tests of the views' rename check and of the model
-check's SDC reading, on small views and SDCs that the tests write. Revision C follows: `signoff` on its function
-(lock, design, bench), the line-store reset test, its workload activity, clock-gate check and the check's bad
-cases, and its flow through placement with the constraint, floorplan and early checks. Each project check runs together with a test that shows it failing on a
-bad input, and the table write and the extra bench have bad-input tests of their own. The decap and heavy-edge
-checks, the model check and its bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
-(``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line
-``N passed, M failed``; run release-8 gives the count on a clean clone of commit dfbd63b (35 passed, 0 failed).
+the placed database at the three levels, and the SDC period check of the three levels. The floorplan and scan checks
+(spare cells included), the macro fan-in reset check and the four-state reset check follow, then the bad-input tests
+of the views' rename check and of the model check's SDC reading, on small views and SDCs that the tests write.
+Revision C follows: `signoff` on its function (lock, design, bench), the line-store reset test, its workload
+activity, clock-gate check and the check's bad cases, and its flow through placement with the constraint, floorplan
+and early checks. Each project check runs together with a test that shows it failing on a bad input, and the table
+write and the extra bench have bad-input tests of their own. The decap and heavy-edge checks, the model check and its
+bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
+(``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line ``N passed, M failed``; run
+signoff-c-4 gives the count on a clean clone of commit f070ddb (38 passed, 0 failed).
 
 Rebuilding a release
 --------------------

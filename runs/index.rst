@@ -473,6 +473,16 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, main rules)
      - one make signoff on an empty folder; revision B's 16 DEFs and revision C's three equal to release-7; model
        check passing at four levels
+   * - signoff-c-4, revision C
+     - f070ddb (layout as signoff-c-3)
+     - sign-off at 115 MHz from an empty folder, with the clock-gate check on revision C's design description
+     - +0.099 ns
+     - 0
+     - +0.061 ns (fast)
+     - 0
+     - 0 (KLayout, main rules)
+     - SIGNOFF PASS (record check equal); 28 gates, none clocked in 27 blanking windows; bad-input test 18 cases;
+       every own check passes
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

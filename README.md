@@ -10,19 +10,20 @@ flat block, `alrescha`, on IHP SG13G2, with about 30,000 cells.
 Revision B (ID 0x41480002) is the delivered design: six 512x64 SRAM macros, 22 clock gates, a base at 110 MHz, and
 115 and 120 MHz levels made by timing ECO rounds on the base's routed database. Revision C (ID 0x41480003, level
 `alrescha_c`) is a derivative for a smaller die: the same function, ports, register map and targets with three
-1024x64 macros, closed at 115 MHz by the flow itself (runs/routed-c.png). `doc/` holds the Alrescha-HDR
-Specification, Interface, Integration Notes and Design Review.
+1024x64 macros and 28 clock gates, closed at 115 MHz by the flow itself (runs/routed-c.png). `doc/` holds the
+Alrescha-HDR Specification, Interface, Integration Notes and Design Review.
 
 ## Targets and results
 
-Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated from an
-empty build folder by runs release-6 (98786cb), release-7 (1645212) and release-8 (f18e517). Revision C's come from
-run signoff-c-3 (8661480) in a clean clone, repeated by release-7 and release-8. Each level is one flat block, so
-its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the macros.
+Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated from an empty
+build folder by runs release-6 (98786cb), release-7 (1645212) and release-8 (f18e517). Revision C's come from run
+signoff-c-3 (8661480) in a clean clone, repeated by release-7, release-8 and signoff-c-4 (f070ddb, the first with
+the clock-gate check at revision C). Each level is one flat block, so its own timing is the flat timing. SRAM
+figures rest on the kit's Liberty views of the macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | PASS (signoff-c-3) |
+| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | PASS (signoff-c-4) |
 | Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.99 mW |
 | Setup, slow (1.08 V, 125 C, 5% OCV) | met | +0.236 ns | +0.118 ns | +0.044 ns | +0.099 ns |
 | Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.228 ns |
