@@ -18,20 +18,20 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/place.odb
 route: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/cts.stamp flow/scripts/route.tcl flow/scripts/decap.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/cts.stamp flow/scripts/route.tcl flow/scripts/decap.tcl flow/scripts/macro_diodes.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/4_cts.odb
 	IN_DB=$(FLOW_DIR)/4_cts.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/post_route.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/post_route.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/route.stamp flow/scripts/post_route.tcl flow/scripts/macro_diodes.tcl
 
 $(FLOW_DIR)/5_repaired.odb: $(FLOW_DIR)/post_route.stamp | $(FLOW_DIR)/5_route.odb
 	IN_DB=$(FLOW_DIR)/5_route.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports $(OPENROAD) flow/scripts/post_route.tcl 2>&1 | tee $(FLOW_DIR)/post_route.log
 
 # Electrical fix on the repaired layout's own extraction
 $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/post_route.stamp FORCE
-	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/fix.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_balance_routed.tcl eco/common.tcl eco/extract.tcl
+	@scripts/stamp.sh $@ $(FLOW_DIR)/post_route.stamp flow/scripts/fix.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_balance_routed.tcl eco/common.tcl eco/extract.tcl flow/scripts/macro_diodes.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/fix.stamp | $(FLOW_DIR)/5_repaired.odb
 	IN_DB=$(FLOW_DIR)/5_repaired.odb OUT_DB=$@ REPORT_DIR=$(FLOW_DIR)/reports/fix $(OPENROAD) flow/scripts/fix.tcl 2>&1 | tee $(FLOW_DIR)/fix.log

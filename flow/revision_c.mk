@@ -28,7 +28,7 @@ c-feed-points:
 	FEED_DATABASE=$(C_FLOW_DIR)/6_final.odb FEED_OUTPUT=signoff/alrescha_c_feed.toml $(OPENROAD) scripts/feed_points.tcl
 
 .PHONY: c-feed-points c-synth c-floorplan c-place c-place-report c-cts c-route c-gds c-views c-check-floorplan c-check-constraints c-test-check-clock signoff-c
-.PHONY: c-register-activity c-check-clock-gate c-test-check-clock-gate
+.PHONY: c-register-activity c-check-clock-gate c-test-check-clock-gate c-check-antenna test-check-antenna
 
 c-synth:
 	$(C_MAKE) synth
@@ -78,7 +78,15 @@ C_NEW_GATES := 'u_line_store.g_capture[0].u_clock_gate_first' 'u_line_store.g_ca
 c-test-check-clock-gate:
 	ALR_DESIGN=$(C_DESIGN) tests/check_clock_gate_bad.sh rtl build/c/clock_gate_bad $(C_NEW_GATES)
 
-# Sign-off of revision C: signoff in full and every own check of the base level
+# Antenna rule on revision C's GDS with the macros' own wires and gates, a diode or driver counting only from the
+# metal that joins it (scripts/check_antenna_strict.sh), and the check's bad inputs
+c-check-antenna:
+	scripts/check_antenna_strict.sh $(C_FLOW_DIR)/6_final.gds alrescha build/c/antenna
+
+test-check-antenna:
+	tests/antenna_strict_bad.sh
+
+# Sign-off of revision C: signoff in full and every own check of the base level, and the antenna rule above
 C_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 signoff-c:
 	$(C_MAKE) gds
@@ -102,6 +110,7 @@ signoff-c:
 	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist XCHECK_DIR=build/c/xcheck scripts/check_reset_x.sh $(C_SIGNOFF_OUT)/layout/final.v || status=1; \
 	ALR_LEVEL=c scripts/check_sdc_period.sh source $(C_FLOW_DIR)/place.odb flow/constraints/alrescha_c_func.sdc 8.6957 || status=1; \
 	ALR_LEVEL=c scripts/check_sdc_period.sh handoff $(C_HANDOFF_DIR)/alrescha_c_func.sdc 8.6957 || status=1; \
+	$(SUBMAKE) --no-print-directory c-check-antenna test-check-antenna || status=1; \
 	exit $$status
 
 # The clock check must fail when a macro's clock leaves the window before its capture flops

@@ -75,10 +75,12 @@ step register-activity-c make c-register-activity
 step clock-gate-c make c-check-clock-gate
 step test-clock-gate-c make c-test-check-clock-gate
 step place-c make c-place
+step test-macro-diodes tests/macro_diodes_bad.sh build/c/flow/place.odb
 step constraints-c make c-check-constraints
 step floorplan-c make c-check-floorplan
 step test-floorplan-c tests/check_floorplan_c_bad.sh build/c/flow
 step early-c signoff_step signoff/alrescha_c.toml build/ci/early_c --early build/c/flow/place.odb
+step test-antenna make test-check-antenna
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

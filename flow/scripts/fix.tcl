@@ -249,4 +249,9 @@ if {[llength $macro_capture_window] == 2} {
 repair_design -slew_margin 15 -cap_margin 15
 eco_report repaired
 
+# Diodes for macro pins and macro loads that the fix moved onto new nets; eco_finish legalizes them
+source [file dirname [info script]]/macro_diodes.tcl
+protect_macro_gates fix
+report_macro_diodes fix
+
 eco_finish $::env(OUT_DB) $::env(REPORT_DIR)

@@ -240,6 +240,10 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 repair_design -slew_margin 15 -cap_margin 15
 report_slack repaired
 
+# Diodes for macro pins and macro loads that the repairs moved onto new nets, legalized with the new cells below
+source [file dirname [info script]]/macro_diodes.tcl
+protect_macro_gates post_route
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -313,6 +317,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $report_dir/post_route_antennas.rpt
 check_placement -verbose
+report_macro_diodes post_route
 
 # Save the repaired design
 global_connect

@@ -15,6 +15,10 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
+# Antenna diodes beside the macros' inputs and the gates that the macros drive, legalized with the rest held
+source [file dirname [info script]]/macro_diodes.tcl
+protect_macro_gates route -legalize
+
 # Route globally on Metal2 to Metal5
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -55,6 +59,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
+protect_macro_gates route_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
 
@@ -94,6 +99,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $report_dir/antennas.rpt
 check_placement -verbose
+report_macro_diodes route
 
 # Save the routed design
 # The database and DEF go out before extraction, which drops the router's patches.
