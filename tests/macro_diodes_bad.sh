@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The flow's macro diodes on revision C's placed database: with them, every gate at a macro edge has a diode or tie
-# cell of its net within reach, the placement stays legal and a second pass adds none; without them, or with one
+# The flow's macro diodes on revision C's placed database: with them, every gate at a macro edge has a diode of its
+# net within reach, the placement stays legal and a second pass adds none; without them, or with one
 # taken away, the stage's report fails and names the gate
 set -uo pipefail
 cd "$(dirname "$0")/.."

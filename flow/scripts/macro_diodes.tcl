@@ -2,28 +2,26 @@
 #
 # The GDS holds each macro's own wires and gates, which its LEF gives only in part, so a net into a macro can break
 # the antenna rule in the GDS while check_antennas passes. Each macro input, and each gate that a macro output
-# drives, therefore gets an antenna diode of its own net beside it, whatever the repair finds; a tied macro input
-# may have its tie cell there instead, whose output diffusion protects the net as a diode does. A stage calls
-# protect_macro_gates after every change of the netlist that can move a macro's pin or load onto a new net; a gate
-# that already has a diode or tie cell of its net within reach keeps it. report_macro_diodes then fails the stage on
+# drives, therefore gets an antenna diode of its own net beside it, whatever the repair finds, tied inputs included.
+# A stage calls protect_macro_gates after every change of the netlist that can move a macro's pin or load onto a new
+# net; a gate that already has a diode of its net within reach keeps it. report_macro_diodes then fails the stage on
 # any gate without one. The diodes are fixed in place, most of them in the row along each macro's pin edge.
 #
 # Levels with diodes at the macros' edges: revision C. Revision B's layouts are left as they were signed off.
 set macro_diode_levels {c}
 set macro_diode_cell sg13g2_antennanp
 # A diode counts as beside its gate within this Manhattan distance (um) from the gate's pin. When a stage adds diodes,
-# a diode that is not fixed counts only within 5 um less and a tie cell within 10 um less, because legalization can
-# still move them; the stage's report holds every gate to the full reach.
-set macro_diode_reach 25.0
+# a diode that is not fixed counts only within 5 um less, because legalization can still move it; the stage's
+# report holds every gate to the full reach.
+set macro_diode_reach 35.0
 set macro_diode_margin 5.0
-set macro_tie_margin 10.0
-set macro_tie_cells {sg13g2_tiehi sg13g2_tielo}
 
-# Each gate that needs a diode: macro inputs on a signal or clock net, and standard-cell inputs on a net that a
-# macro drives
+# Each gate that needs a diode: macro inputs on a signal or clock net, then standard-cell inputs on a net that a
+# macro drives, so that the inputs, which have no other place, take the pin rows first
 proc macro_gates {block} {
     global macro_diode_cell
     set gates {}
+    set loads {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
@@ -35,44 +33,38 @@ proc macro_gates {block} {
                 foreach load [$net getITerms] {
                     set master [[$load getInst] getMaster]
                     if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq $macro_diode_cell} continue
-                    lappend gates $load
+                    lappend loads $load
                 }
             }
         }
     }
-    return $gates
+    return [concat $gates $loads]
 }
 
-# Distances (um) from a gate's pin to the nearest fixed diode, movable diode and tie cell of its net, -1 for none
-# A tied macro input's tie cell stands near the pin, and its output diffusion protects the net as a diode does.
+# Distances (um) from a gate's pin to the nearest fixed and movable diode of its net, -1 for none
 proc macro_diode_distances {iterm} {
-    global macro_diode_cell macro_tie_cells
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
+    global macro_diode_cell
+    set box [$iterm getBBox]
+    if {[$box dx] == 0 && [$box dy] == 0} {
         error "macro_diodes: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
+    set x [$box xCenter]
+    set y [$box yCenter]
     set fixed -1
     set movable -1
-    set tie -1
     foreach other [[$iterm getNet] getITerms] {
-        set name [[[$other getInst] getMaster] getName]
-        if {$name eq $macro_diode_cell} {
-            set kind [expr {[[$other getInst] isFixed] ? "fixed" : "movable"}]
-        } elseif {$name in $macro_tie_cells && [$other isOutputSignal]} {
-            set kind tie
-        } else {
-            continue
-        }
-        lassign [$other getAvgXY] found ox oy
-        set distance [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+        if {[[[$other getInst] getMaster] getName] ne $macro_diode_cell} continue
+        set kind [expr {[[$other getInst] isFixed] ? "fixed" : "movable"}]
+        set other_box [$other getBBox]
+        set distance [ord::dbu_to_microns [expr {abs([$other_box xCenter] - $x) + abs([$other_box yCenter] - $y)}]]
         if {[set $kind] < 0 || $distance < [set $kind]} {
             set $kind $distance
         }
     }
-    return [list $fixed $movable $tie]
+    return [list $fixed $movable]
 }
 
-# Distance (um) from a gate's pin to the nearest diode or tie cell of its net, or -1 without one
+# Distance (um) from a gate's pin to the nearest diode of its net, or -1 without one
 proc macro_diode_distance {iterm} {
     set found [lsearch -all -inline -not [macro_diode_distances $iterm] -1]
     if {$found eq {}} {
@@ -81,73 +73,81 @@ proc macro_diode_distance {iterm} {
     return [tcl::mathfunc::min {*}$found]
 }
 
-# The row that holds a macro's pin diodes: the nearest row outside the halo across the pin's edge, the one that
-# the pin-edge keepout covers in part. Returns the row and its free spans' complement (occupied x intervals).
-proc macro_pin_row {block macro pin} {
+# The rows that hold a macro's pin diodes: the rows outside the halo across the pin's edge, nearest first, whose
+# near side lies within reach of the edge; the first is the one that the pin-edge keepout covers in part. Returns the
+# key under which macro_pin_rows holds each row with its occupied x intervals.
+proc macro_pin_rows {block macro pin reach} {
     global macro_halo macro_pin_rows
     set box [$macro getBBox]
-    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($macro_halo * $dbu)}]
     set south [expr {abs([$pin yCenter] - [$box yMin]) < abs([$pin yCenter] - [$box yMax])}]
-    if {min(abs([$pin yCenter] - [$box yMin]), abs([$pin yCenter] - [$box yMax])) > [$block getDbUnitsPerMicron]} {
+    if {min(abs([$pin yCenter] - [$box yMin]), abs([$pin yCenter] - [$box yMax])) > $dbu} {
         error "macro_diodes: [$macro getName] has a pin off its north and south edges"
     }
     set key [list [$macro getName] $south]
     if {[info exists macro_pin_rows] && [dict exists $macro_pin_rows $key]} {
-        return [dict get $macro_pin_rows $key]
+        return $key
     }
-    set best ""
+    set rows {}
     foreach row [$block getRows] {
         set r [$row getBBox]
         if {[$r xMax] < [$box xMin] || [$r xMin] > [$box xMax]} continue
         set gap [expr {$south ? [$box yMin] - [$r yMax] : [$r yMin] - [$box yMax]}]
-        if {$gap < $halo} continue
-        if {$best eq "" || $gap < $best_gap} {
-            set best $row
-            set best_gap $gap
-        }
+        if {$gap < $halo || $gap > $reach} continue
+        lappend rows [list $gap $row]
     }
-    if {$best eq ""} {
+    if {$rows eq {}} {
         error "macro_diodes: no row beside [$macro getName]'s pins"
     }
-    set r [$best getBBox]
-    set taken {}
-    foreach inst [$block getInsts] {
-        set b [$inst getBBox]
-        if {[$b yMax] <= [$r yMin] || [$b yMin] >= [$r yMax]} continue
-        if {[$b xMax] <= [$r xMin] || [$b xMin] >= [$r xMax]} continue
-        lappend taken [list [$b xMin] [$b xMax]]
+    set entries {}
+    foreach pair [lsort -integer -index 0 $rows] {
+        set row [lindex $pair 1]
+        set r [$row getBBox]
+        set taken {}
+        foreach inst [$block getInsts] {
+            set b [$inst getBBox]
+            if {[$b yMax] <= [$r yMin] || [$b yMin] >= [$r yMax]} continue
+            if {[$b xMax] <= [$r xMin] || [$b xMin] >= [$r xMax]} continue
+            lappend taken [list [$b xMin] [$b xMax]]
+        }
+        lappend entries [list $row $taken]
     }
-    dict set macro_pin_rows $key [list $best $taken]
-    return [list $best $taken]
+    dict set macro_pin_rows $key $entries
+    return $key
 }
 
-# A free place for a diode in a macro's pin row, on the row's sites, nearest to x and within reach, or ""
-proc macro_row_place {block macro pin x width reach} {
+# A free place for a diode in the pin rows of a macro's pin, on the rows' sites, nearest to a gate's pin (target)
+# and within reach of it, the row nearest the macro first, or ""
+proc macro_row_place {block macro pin target width reach} {
     global macro_pin_rows
-    lassign [macro_pin_row $block $macro $pin] row taken
-    set r [$row getBBox]
-    set site [$row getSpacing]
-    lassign [$row getOrigin] origin_x origin_y
-    set first [expr {round(double($x - $width / 2 - $origin_x) / $site)}]
-    # The diode's centre stays within reach of the pin's, across the row and along it
-    set along [expr {$reach - abs(([$r yMin] + [$r yMax]) / 2 - [$pin yCenter])}]
-    for {set step 0} {$step * $site <= $along} {incr step} {
-        foreach k [list [expr {$first - $step}] [expr {$first + $step}]] {
-            set x0 [expr {$origin_x + $k * $site}]
-            set x1 [expr {$x0 + $width}]
-            if {$x0 < [$r xMin] || $x1 > [$r xMax]} continue
-            set free 1
-            foreach span $taken {
-                if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
-                    set free 0
-                    break
+    set key [macro_pin_rows $block $macro $pin $reach]
+    set entries [dict get $macro_pin_rows $key]
+    for {set index 0} {$index < [llength $entries]} {incr index} {
+        lassign [lindex $entries $index] row taken
+        set r [$row getBBox]
+        set site [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set first [expr {round(double([$target xCenter] - $width / 2 - $origin_x) / $site)}]
+        # The diode's centre stays within reach of the gate's pin, across the row and along it
+        set along [expr {$reach - abs(([$r yMin] + [$r yMax]) / 2 - [$target yCenter])}]
+        for {set step 0} {$step * $site <= $along} {incr step} {
+            foreach k [list [expr {$first - $step}] [expr {$first + $step}]] {
+                set x0 [expr {$origin_x + $k * $site}]
+                set x1 [expr {$x0 + $width}]
+                if {$x0 < [$r xMin] || $x1 > [$r xMax]} continue
+                set free 1
+                foreach span $taken {
+                    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
                 }
-            }
-            if {$free} {
-                lappend taken [list $x0 $x1]
-                set south [expr {abs([$pin yCenter] - [[$macro getBBox] yMin]) < abs([$pin yCenter] - [[$macro getBBox] yMax])}]
-                dict set macro_pin_rows [list [$macro getName] $south] [list $row $taken]
-                return [list $x0 [$r yMin] [$row getOrient]]
+                if {$free} {
+                    lappend taken [list $x0 $x1]
+                    dict set macro_pin_rows $key [lreplace $entries $index $index [list $row $taken]]
+                    return [list $x0 [$r yMin] [$row getOrient]]
+                }
             }
         }
     }
@@ -181,11 +181,11 @@ proc open_blockages {block diode} {
 
 # Put a diode of its net beside each gate that has none within reach, and return how many were added
 # A macro input's diode stands in the macro's pin row, on the nearest free sites to the pin, and is fixed there.
-# A macro load's diode stands there too, beside the driving pin, where that is within reach of the load; otherwise
+# A macro load's diode stands in the driving macro's pin row too, nearest the load, where that is within reach; otherwise
 # it goes beside the load, and with -legalize the legalizer places it with every other cell held in place and it is
 # fixed there too. Without -legalize, the stage's own legalization places it.
 proc protect_macro_gates {stage args} {
-    global flow_level macro_diode_levels macro_diode_cell macro_diode_reach macro_diode_margin macro_tie_margin
+    global flow_level macro_diode_levels macro_diode_cell macro_diode_reach macro_diode_margin
     if {$flow_level ni $macro_diode_levels} {
         return 0
     }
@@ -202,32 +202,19 @@ proc protect_macro_gates {stage args} {
     set added {}
     set fixed 0
     foreach iterm $gates {
-        lassign [macro_diode_distances $iterm] to_fixed to_movable to_tie
+        lassign [macro_diode_distances $iterm] to_fixed to_movable
         if {($to_fixed >= 0 && $to_fixed <= $macro_diode_reach)
-            || ($to_movable >= 0 && $to_movable <= $macro_diode_reach - $macro_diode_margin)
-            || ($to_tie >= 0 && $to_tie <= $macro_diode_reach - $macro_tie_margin)} continue
+            || ($to_movable >= 0 && $to_movable <= $macro_diode_reach - $macro_diode_margin)} continue
         set inst [$iterm getInst]
         set pin [$iterm getBBox]
         set place ""
         if {[[$inst getMaster] isBlock]} {
-            set place [macro_row_place $block $inst $pin [$pin xCenter] $width $reach]
+            set place [macro_row_place $block $inst $pin $pin $width $reach]
         } else {
             foreach driver [[$iterm getNet] getITerms] {
                 if {![$driver isOutputSignal] || ![[[$driver getInst] getMaster] isBlock]} continue
-                set macro_pin [$driver getBBox]
-                set spot [macro_row_place $block [$driver getInst] $macro_pin [$macro_pin xCenter] $width $reach]
-                if {$spot eq ""} continue
-                lassign $spot x0 y0
-                if {abs($x0 + $width / 2 - [$pin xCenter]) + abs($y0 + $height / 2 - [$pin yCenter]) <= $reach} {
-                    set place $spot
-                } else {
-                    # Give the site back
-                    lassign [macro_pin_row $block [$driver getInst] $macro_pin] row taken
-                    set south [expr {abs([$macro_pin yCenter] - [[[$driver getInst] getBBox] yMin]) < \
-                        abs([$macro_pin yCenter] - [[[$driver getInst] getBBox] yMax])}]
-                    dict set ::macro_pin_rows [list [[$driver getInst] getName] $south] \
-                        [list $row [lrange $taken 0 end-1]]
-                }
+                set place [macro_row_place $block [$driver getInst] [$driver getBBox] $pin $width $reach]
+                break
             }
         }
         set index 0
@@ -291,7 +278,7 @@ proc report_macro_diodes {stage} {
     }
     set distances [lsort -real $distances]
     set count [llength $distances]
-    puts [format "macro_diodes: %s: %d gates at the macros' edges, diode or tie cell at a median %.2f um, 90%% within %.2f um, farthest %.2f um, %d without one within %.1f um" \
+    puts [format "macro_diodes: %s: %d gates at the macros' edges, diode at a median %.2f um, 90%% within %.2f um, farthest %.2f um, %d without one within %.1f um" \
         $stage $count [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {$count * 9 / 10}]] \
         $farthest [llength $missing] $macro_diode_reach]
     if {$missing ne {}} {
