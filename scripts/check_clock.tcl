@@ -94,8 +94,8 @@ if {$skew > $skew_target} {
 }
 
 # Hold each macro's clock to its read capture flops
-# A level with a window requires each A_DOUT bit to drive flop D pins only, and the macro's clock to arrive
-# no later than the earliest of those flops and no more than the window's second figure before the latest.
+# A level with a window requires each A_DOUT bit to drive flop D pins and antenna diodes only, and the macro's clock
+# to arrive no later than the earliest of those flops and no more than the window's second figure before the latest.
 if {[info exists ::env(MACRO_WINDOW_NS)]} {
     set macro_capture_window $::env(MACRO_WINDOW_NS)
 }
@@ -114,6 +114,8 @@ if {[llength $macro_capture_window] == 2} {
             }
             foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $load]
+                # An antenna diode loads the bit but captures nothing
+                if {[get_property $cell ref_name] eq "sg13g2_antennanp"} continue
                 set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
                 if {[get_property $load lib_pin_name] ne "D" || $clock_pin eq ""} {
                     puts "check_clock: FAIL, $macro: [get_full_name $out] drives [get_full_name $load], not a flop"

@@ -211,10 +211,14 @@ if {[llength $macro_capture_window] == 2} {
             [expr {$first - $arrival - $offset}] [expr {$last - $arrival - $offset}]]
         # Only a macro clock still too far ahead can be helped further, by a buffer that delays it
         if {$last - $arrival - $offset <= $early_limit - 0.02} continue
+        # The buffer goes outside the macro, 12 um across the pin's edge, and is legalized at once with every other
+        # cell held, so that its size is chosen where it stands: the rows along the pin edge can be full.
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
+        set macro_box [[$iterm getInst] getBBox]
+        set side [expr {abs($y - [$macro_box yMax]) < abs($y - [$macro_box yMin]) ? 12000 : -12000}]
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 8000}]]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + $side}]]] \
             -buffer_name fix_macrobuf_$balanced -net_name fix_macronet_$balanced
         set buffer ""
         foreach term [[$iterm getNet] getITerms] {
@@ -223,6 +227,21 @@ if {[llength $macro_capture_window] == 2} {
             }
         }
         [[$buffer findITerm X] getNet] setSigType CLOCK
+        set held {}
+        foreach other [$block getInsts] {
+            if {$other ne $buffer && [$other getPlacementStatus] eq "PLACED"} {
+                $other setPlacementStatus LOCKED
+                lappend held $other
+            }
+        }
+        detailed_placement
+        foreach other $held {
+            $other setPlacementStatus PLACED
+        }
+        set place [$buffer getBBox]
+        puts [format "fix: %s legalized at %.2f %.2f um, %.2f um from %s" [$buffer getName] \
+            [ord::dbu_to_microns [$place xMin]] [ord::dbu_to_microns [$place yMin]] \
+            [ord::dbu_to_microns [expr {abs([$place xCenter] - $x) + abs([$place yCenter] - $y)}]] [get_full_name $pin]]
         set best sg13g2_buf_16
         set best_error 1e30
         foreach size $sizes {

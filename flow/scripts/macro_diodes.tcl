@@ -15,6 +15,11 @@ set macro_diode_cell sg13g2_antennanp
 # report holds every gate to the full reach.
 set macro_diode_reach 35.0
 set macro_diode_margin 5.0
+# The pin row's free sites stay empty, as the keepout bars fill there. A cell's n-well reaches 0.24 um past its
+# sides, so a diode stands at most 0.48 um from its neighbour (the n-wells touch) or at least 1.10 um from it (rule
+# NW.b, 0.62 um between n-wells).
+set macro_nwell_touch 0.48
+set macro_nwell_apart 1.10
 
 # Each gate that needs a diode: macro inputs on a signal or clock net, then standard-cell inputs on a net that a
 # macro drives, so that the inputs, which have no other place, take the pin rows first
@@ -120,7 +125,9 @@ proc macro_pin_rows {block macro pin reach} {
 # A free place for a diode in the pin rows of a macro's pin, on the rows' sites, nearest to a gate's pin (target)
 # and within reach of it, the row nearest the macro first, or ""
 proc macro_row_place {block macro pin target width reach} {
-    global macro_pin_rows
+    global macro_pin_rows macro_nwell_touch macro_nwell_apart
+    set touch [expr {round($macro_nwell_touch * [$block getDbUnitsPerMicron])}]
+    set apart [expr {round($macro_nwell_apart * [$block getDbUnitsPerMicron])}]
     set key [macro_pin_rows $block $macro $pin $reach]
     set entries [dict get $macro_pin_rows $key]
     for {set index 0} {$index < [llength $entries]} {incr index} {
@@ -138,7 +145,9 @@ proc macro_row_place {block macro pin target width reach} {
                 if {$x0 < [$r xMin] || $x1 > [$r xMax]} continue
                 set free 1
                 foreach span $taken {
-                    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                    lassign $span left right
+                    set gap [expr {max($left - $x1, $x0 - $right)}]
+                    if {$gap < 0 || ($gap > $touch && $gap < $apart)} {
                         set free 0
                         break
                     }
