@@ -239,12 +239,15 @@ if {[llength $macro_capture_window] == 2} {
             $other setPlacementStatus PLACED
         }
         set place [$buffer getBBox]
+        set distance [expr {abs(([$place xMin] + [$place xMax]) / 2 - $x) + abs(([$place yMin] + [$place yMax]) / 2 - $y)}]
         puts [format "fix: %s legalized at %.2f %.2f um, %.2f um from %s" [$buffer getName] \
-            [ord::dbu_to_microns [$place xMin]] [ord::dbu_to_microns [$place yMin]] \
-            [ord::dbu_to_microns [expr {abs([$place xCenter] - $x) + abs([$place yCenter] - $y)}]] [get_full_name $pin]]
+            [ord::dbu_to_microns [$place xMin]] [ord::dbu_to_microns [$place yMin]] [ord::dbu_to_microns $distance] \
+            [get_full_name $pin]]
+        # Only the strong sizes: the legalized buffer can stand far from the pin, and a weak one's delay on that wire
+        # came out 0.13 ns over its estimate once routed, where the estimate was 0.08 ns
         set best sg13g2_buf_16
         set best_error 1e30
-        foreach size $sizes {
+        foreach size {sg13g2_buf_16 sg13g2_buf_8} {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             set arrival [get_property $pin arrival_max_rise]
             set error [expr {abs($arrival - $aim)}]
