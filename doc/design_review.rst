@@ -12,7 +12,8 @@ run record that covers the row. Bench runs are the `+test=` names of the top-lev
 record of release 1.2, and the scripts, tests, make targets and metal levels that their last column names are in that
 release's commit, 981815b, where runs fix1-1 and fix1-2 were made. Rows B1 to B3 come from the review of the plan of
 revision B, the lower-power revision of release 2.0. Rows C1 to C8 come from the review of the plan of revision C,
-the derivative with three 1024x64 macros on a smaller die.
+the derivative with three 1024x64 macros on a smaller die, and row C9 from a check of its routed layout against the
+kit's antenna rule.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +409,16 @@ the derivative with three 1024x64 macros on a smaller die.
        derivative of the block and tie it to no customer request.
      - revision B's three levels signed off unchanged in the release run (run release-7: revision B's 16 DEFs equal
        to release 2.2's)
+   * - C9
+     - The macros' LEFs give their pins' own wire and gates only in part, and check_antennas, the flow's repair and
+       `signoff`'s antenna check read the LEF. The kit's antenna deck counts a net's diode or driver at every metal
+       once any metal joins it. Measured on the GDS of the layout of runs signoff-c-3 and signoff-c-4 with the
+       macros' wire and gates, a diode or driver counting only from the metal that joins it, A_ADDR[7] and A_ADDR[9]
+       of `u_line_store.u_ram1` had cumulative ratios of 251 at Metal3 and 236 at Metal4 against 200, while every
+       check passed. That measurement was not repeated here, as the layout has changed.
+     - high
+     - An antenna diode of its net beside each macro input and each gate that a macro output drives, fixed in the
+       row along the macro's pin edge where it fits, kept through every stage that changes the netlist; a strict
+       copy of the kit's deck checks the GDS.
+     - ``make c-check-antenna`` in ``make signoff-c`` (run signoff-c-5: no marker at a macro edge);
+       tests/antenna_strict_bad.sh and tests/macro_diodes_bad.sh in CI

@@ -604,9 +604,16 @@ cost: the sub-makes get no share of a parent's ``-j`` jobserver, and the flow is
        (``designs/alrescha_c.json``: its RTL, bench and 1024x64 macro model), and the check's failure on the base
        level's bad cases and on each kind of gate that revision C adds held open (line store capture gates first,
        second and copy, and a calibration table gate)
+   * - ``c-check-antenna``, ``test-check-antenna``
+     - the antenna rule on revision C's GDS with the macros' own wires and gates, a diode or driver counting only
+       from the metal that joins it (``scripts/check_antenna_strict.sh``: a strict copy of the kit's antenna deck,
+       written at run time into ``build/c/antenna``; about 15 minutes at 8 threads), and the check's results on
+       small layouts that ``tests/antenna_strict_bad.sh`` writes: a gate under a long Metal3 wire fails without a
+       diode and with a diode that only Metal4 joins (which the kit's own deck passes), and passes with one that
+       Metal1 joins
    * - ``signoff-c``
      - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml``, every own check of the base level (the
-       clock-gate check with its bad cases included), and the rename check of its views
+       clock-gate check with its bad cases included), the rename check of its views, and the antenna rule above
    * - (in the sign-off targets)
      - the model check of each level's timing models against flat timing (``scripts/model_views.py check``, report in
        ``build/model_check/LEVEL.txt``), and at the base its failure on bad models (``tests/model_views_bad.sh``)
@@ -638,12 +645,15 @@ the placed database at the three levels, and the SDC period check of the three l
 (spare cells included), the macro fan-in reset check and the four-state reset check follow, then the bad-input tests
 of the views' rename check and of the model check's SDC reading, on small views and SDCs that the tests write.
 Revision C follows: `signoff` on its function (lock, design, bench), the line-store reset test, its workload
-activity, clock-gate check and the check's bad cases, and its flow through placement with the constraint, floorplan
-and early checks. Each project check runs together with a test that shows it failing on a bad input, and the table
-write and the extra bench have bad-input tests of their own. The decap and heavy-edge checks, the model check and its
-bad models need a routed database, so they run in ``make signoff`` and not in CI. The round gate
-(``scripts/judge_rounds.py``) is tested in CI on bad reports only. CI ends with a line ``N passed, M failed``; run
-signoff-c-4 gives the count on a clean clone of commit f070ddb (38 passed, 0 failed).
+activity, clock-gate check and the check's bad cases, its flow through placement with the macro diodes' test on the
+placed database (``tests/macro_diodes_bad.sh``: with the flow's diodes every gate at a macro edge has one within 35
+um and the placement stays legal; without them, or with one taken away, the stage's report fails), the constraint,
+floorplan and early checks, and the antenna check's bad layouts. Each project check runs together with a test that
+shows it failing on a bad input, and the table write and the extra bench have bad-input tests of their own. The decap
+and heavy-edge checks, the model check and its bad models, and the antenna check on revision C's GDS need a routed
+database, so they run in ``make signoff`` and not in CI. The round gate (``scripts/judge_rounds.py``) is tested in
+CI on bad reports only. CI ends with a line ``N passed, M failed``; run signoff-c-5 gives the count on a clean clone
+of commit 47aeea7 (40 passed, 0 failed).
 
 Rebuilding a release
 --------------------
@@ -668,6 +678,11 @@ flag in its RTL and leaves all 400 spare cells free.
 Open points
 -----------
 
+- `signoff`'s antenna check reads check_antennas, which sees a macro only through its LEF. The project's antenna
+  check on the GDS stands in at revision C, where it fails on one standard-cell net away from the macros (run
+  signoff-c-5: the D input of `u_regs.pix_rdata[21]` at 200.16 against 200). Revision B's flow puts no diodes at the macros' edges, and its base
+  layout has two gates at a cumulative ratio of 200.2 to 200.5 against 200 (run antenna-1: `u_line_store.u_ram3`
+  A_DIN[59]); its 115 and 120 MHz levels were not measured, and no level of revision B runs the check.
 - IHP's extra DRC rules are not part of any level's sign-off, because they take about an hour on this die.
   They ran once on each revision of release 1.0 (run drc-extra-1) and of release 1.1 (run drc-extra-2), on revision
   B's three levels (run drc-extra-4) and on revision C (run checks-c-1).

@@ -818,5 +818,30 @@ those estimates can move by 0.1 ns: in run signoff-c-2 the calibration macro's h
 ahead of its two table gates, which left the macro 0.07 ns of its window, and it missed by 6 ps. The electrical fix
 stage after routing (``flow/scripts/fix.tcl``, with ``flow/scripts/clock_balance_routed.tcl``) therefore levels the
 capture gates again on the extracted wires and sets each macro's clock to the middle of its window, by the size of
-the macro's own delay buffer or by a buffer at its clock pin (run signoff-c-3: the calibration macro 0.042 to 0.141 ns
-ahead of its capture flops at the slow corner, the line-store macros 0.064 to 0.097 ns).
+the macro's own delay buffer or by a buffer at its clock pin, which stands outside the macro across the pin's edge
+and is legalized before its size is chosen (run signoff-c-5: the calibration macro 0.007 to 0.095 ns ahead of its
+capture flops at the slow corner and 0.003 to 0.052 ns at the fast, the line-store macros 0.065 to 0.090 ns and 0.024
+to 0.041 ns).
+
+Antennas at the macro edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's LEF gives its pins' own wire and gates only in part, so a net into or out of a macro can break the antenna
+rule in the layout while the flow's antenna repair and `signoff`'s antenna check, which read the LEF, pass. The flow
+therefore puts an sg13g2_antennanp diode of the net beside each macro input, tied inputs included, and beside each
+gate that a macro output drives (``flow/scripts/macro_diodes.tcl``): before global routing, after the repairs on the
+global routes, after the post-route repair and in the electrical fix stage, wherever a change has moved a macro pin
+or load onto a new net. The inputs come first. A diode takes the free sites nearest its gate's pin in the rows along
+the macro's pin edge, the nearest row first. The pin-edge keepout closes that row to other cells, and each diode
+opens only its own sites there; as no fill goes into the row, a diode stands at most 0.48 um or at least 1.10 um from
+its neighbour, which keeps the n-wells to rule NW.b. A load's diode that finds no such place within reach is
+legalized beside the load. Diodes are fixed once placed. Each of those stages fails when a gate is left without a
+diode of its net within 35 um of its pin (the control pins' cluster at the middle of each macro's edge needs that
+much). Run signoff-c-5: 1,306 gates, 1,064 diodes, all in the pin rows, a median 10.0 um and at most 33.6 um from
+their gates' pins.
+
+The project's antenna check (``make c-check-antenna``, in ``make signoff-c``) runs on the GDS, with the macros' own
+wires and gates, a copy of the kit's antenna deck in which a diode or driver protects a gate only at the metals that
+join it, and holds the cumulative ratio to the technology's 200 at every metal. Run signoff-c-5: no marker at a macro
+edge; one standard-cell net, the D input of `u_regs.pix_rdata[21]`, which a gate drives over about 480 um, reads
+200.16 from Metal4 on, and stays a miss.

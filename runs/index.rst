@@ -483,6 +483,25 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, main rules)
      - SIGNOFF PASS (record check equal); 28 gates, none clocked in 27 blanking windows; bad-input test 18 cases;
        every own check passes
+   * - antenna-1, revision B base
+     - release 3.1's base layout (2cf5442)
+     - strict antenna check on the GDS, by hand
+     -
+     -
+     -
+     -
+     - antenna: two gates at 200.2 to 200.5 (``u_line_store.u_ram3`` A_DIN[59])
+     - 115 and 120 MHz levels not measured
+   * - signoff-c-5, revision C
+     - d76a8c4, 47aeea7
+     - diodes at the macros' edges; sign-off at 115 MHz with the antenna check on the GDS
+     - +0.121 ns
+     - 0
+     - +0.071 ns (fast)
+     - 0
+     - 0 (KLayout, main rules); antenna: no marker at a macro edge, one net at 200.16 (``u_regs.pix_rdata[21]`` D)
+     - SIGNOFF PASS (28, record written); 38.85 mW; own antenna check FAIL; every other own check passes,
+       calibration macro 0.007 to 0.095 ns ahead
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

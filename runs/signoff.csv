@@ -19,20 +19,20 @@ alrescha,wire_length_um,1.77872e+06
 alrescha_c,bench_pixels_per_kcycle,1000
 alrescha_c,bench_workload_end_ns,1.23392e+06
 alrescha_c,bench_workload_start_ns,561649
-alrescha_c,cell_area_um2,556798
+alrescha_c,cell_area_um2,561990
 alrescha_c,core_area_um2,2.28996e+06
 alrescha_c,die_area_um2,2.37784e+06
 alrescha_c,excepted_endpoints,648
 alrescha_c,exceptions,14
-alrescha_c,hold_slack_ns,0.060695
+alrescha_c,hold_slack_ns,0.070908
 alrescha_c,max_delays_ns,8
 alrescha_c,outline_aspect,1.60505
 alrescha_c,period_ns,8.6957
-alrescha_c,power_mw,38.992
-alrescha_c,setup_slack_ns,0.098879
+alrescha_c,power_mw,38.853
+alrescha_c,setup_slack_ns,0.120639
 alrescha_c,synth_cells,35396
 alrescha_c,timed_endpoints,14960
-alrescha_c,wire_length_um,1.93809e+06
+alrescha_c,wire_length_um,1.94374e+06
 alrescha_eco115,bench_pixels_per_kcycle,1000
 alrescha_eco115,bench_workload_end_ns,1.23538e+06
 alrescha_eco115,bench_workload_start_ns,561649

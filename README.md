@@ -17,28 +17,29 @@ Alrescha-HDR Specification, Interface, Integration Notes and Design Review.
 
 Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated from an empty
 build folder by runs release-6 (98786cb), release-7 (1645212) and release-8 (f18e517). Revision C's come from run
-signoff-c-3 (8661480) in a clean clone, repeated by release-7, release-8 and signoff-c-4 (f070ddb, the first with
-the clock-gate check at revision C). Each level is one flat block, so its own timing is the flat timing. SRAM
-figures rest on the kit's Liberty views of the macros.
+signoff-c-5 (d76a8c4 and 47aeea7) in a clean clone, the first layout with antenna diodes at the macros' edges. Each
+level is one flat block, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the
+macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | PASS (signoff-c-4) |
-| Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.99 mW |
-| Setup, slow (1.08 V, 125 C, 5% OCV) | met | +0.236 ns | +0.118 ns | +0.044 ns | +0.099 ns |
-| Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.228 ns |
-| Hold, fast and slow | met | +0.085, +0.239 ns | +0.085, +0.239 ns | +0.078, +0.246 ns | +0.061, +0.175 ns |
-| Shift at 25 MHz, setup and hold | met | +6.094, +0.035 ns | +6.094, +0.034 ns | +6.043, +0.034 ns | +5.374, +0.061 ns |
-| Placed cells, without fill and decap | about 30,000 logic cells | 38,983 | 38,989 | 38,997 | 38,250 |
+| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | SIGNOFF PASS; own antenna check fails (signoff-c-5) |
+| Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.85 mW |
+| Setup, slow (1.08 V, 125 C, 5% OCV) | met | +0.236 ns | +0.118 ns | +0.044 ns | +0.121 ns |
+| Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.226 ns |
+| Hold, fast and slow | met | +0.085, +0.239 ns | +0.085, +0.239 ns | +0.078, +0.246 ns | +0.071, +0.294 ns |
+| Shift at 25 MHz, setup and hold | met | +6.094, +0.035 ns | +6.094, +0.034 ns | +6.043, +0.034 ns | +5.275, +0.071 ns |
+| Placed cells, without fill and decap | about 30,000 logic cells | 38,983 | 38,989 | 38,997 | 39,267, of them 1,141 antenna diodes |
 | ECO cells touched from the base | at most 4% | | 67 (0.17%) | 523 (1.36%) | none, closed by the flow |
-| `clk_pix` insertion, slow and fast | 2.7 ns | 2.492, 1.065 ns | 2.493, 1.065 ns | 2.487, 1.066 ns | 2.578, 1.069 ns |
-| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | 0.501, 0.233 ns | 0.492, 0.232 ns | 0.564, 0.227 ns |
-| Macro clock ahead of its capture flops | 0 to 0.2 ns (revision C) | | | | line store 0.064 to 0.097 ns; calibration 0.042 to 0.141 ns |
-| Decap | heaviest edge, at least 1.061 nF | 1.082 nF, 1.066 nF needed | the same cells | the same cells, 1.003 nF needed | 1.256 nF, 1.234 nF needed |
+| `clk_pix` insertion, slow and fast | 2.7 ns | 2.492, 1.065 ns | 2.493, 1.065 ns | 2.487, 1.066 ns | 2.528, 1.046 ns |
+| `clk_pix` skew, slow and fast | 0.6 ns | 0.499, 0.232 ns | 0.501, 0.233 ns | 0.492, 0.232 ns | 0.518, 0.203 ns |
+| Macro clock ahead of its capture flops | 0 to 0.2 ns (revision C) | | | | line store 0.065 to 0.090 ns; calibration 0.007 to 0.095 ns |
+| Decap | heaviest edge, at least 1.061 nF | 1.082 nF, 1.066 nF needed | the same cells | the same cells, 1.003 nF needed | 1.256 nF, 1.227 nF needed |
 | Spare cells | near 1% | 400 in 40 clusters | the same | the same, all 520 cells unchanged | 400 in 40 clusters |
-| Utilization | 53% at floorplan | 52.4% at floorplan, 57.5% routed | 57.5% routed | 57.6% routed | 53.1% at floorplan, 58.9% routed |
+| Utilization | 53% at floorplan | 52.4% at floorplan, 57.5% routed | 57.5% routed | 57.6% routed | 53.1% at floorplan, 59.1% routed |
 | Static IR drop | 3% per rail | 0.063% (0.76 mV) | 0.066% (0.79 mV) | 0.069% (0.83 mV) | 0.090% (1.08 mV) |
 | DRC, LVS | no marker | clean | clean | clean | clean |
+| Antenna ratio on the GDS, macros included | at most 200 | 200.5 at one macro input (antenna-1) | not measured | not measured | 200.2, one net (signoff-c-5) |
 | Outline | 1.6:1; B 2.58 to 2.64, C 2.33 to 2.42 mm2 | 2044.32 x 1277.64 um | the same | the same | 1953.60 x 1217.16 um |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | 1000 per 1000 cycles |
 | Verification | bench, 90% coverage, mutants | 12 runs pass, lines 99.2%, branches 98.0%, mutants 100%, 90% | the same RTL | the same RTL | 12 runs pass, lines 99.2%, branches 98.1%, mutants 100%, 90% |
@@ -61,9 +62,11 @@ Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and ngspice for `make dec
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs a level off. The project's own checks
 cover the targets that `signoff` does not measure (clock tree, floorplan and decap, heavy-edge decap, scan shift,
 clock gates, frozen cells, SDC period, macro reset, four-state reset, the hand-off views' timing models against flat
-timing and revision C's renamed views). `make signoff` builds every level from a clean checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
-ECO round. Revision C (`make signoff-c`, in `build/c/`) runs beside revision B's levels. With `RECORD=--record` it also writes `signoff`'s figures to `runs/signoff.csv`, which every later run is
-checked against. A build writes only under `build/`; `make pictures` copies the layout pictures into `runs/`.
+timing, revision C's renamed views, and the antenna rule on revision C's GDS with the macros' own wires and gates,
+which `signoff`'s antenna check sees only through their LEFs). `make signoff` builds every level from a clean
+checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
+ECO round. Revision C (`make signoff-c`, in `build/c/`) runs beside revision B's levels. With `RECORD=--record` it
+also writes `signoff`'s figures to `runs/signoff.csv`, which every later run is checked against. A build writes only under `build/`; `make pictures` copies the layout pictures into `runs/`.
 Metal revision 1's scripts, patches, make rules and tests (`eco/fix1/`) stay in the tree outside the build and CI;
 they run at commit 981815b (release 1.2), where the make rules are `flow/fix1.mk` and the tests are in `tests/`.
 
@@ -96,9 +99,16 @@ release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, sec
 
 ## Open items
 
-- Revision C's macro clock window holds with 0.04 ns to spare (calibration macro, signoff-c-3): the fix stage
-  reads the window with its new nets estimated, and routed, the calibration capture flops spread 0.10 ns against
-  0.04 ns in its reading. Revision C's fast-corner hold margin is +0.061 ns, at the calibration macro's data inputs.
+- `signoff`'s antenna check sees a macro only through its LEF; `make c-check-antenna` stands in at revision C and
+  fails (signoff-c-5): no marker at a macro edge, but the D input of `u_regs.pix_rdata[21]`, driven over about 480
+  um, reads 200.16 against 200 from Metal4 on, which the flow's LEF-based repair leaves. Releases 3.0 and 3.1 deliver
+  revision C's layout without the diodes at the macros' edges, which breaks the rule at two address inputs of
+  `u_line_store.u_ram1` (Design Review, row C9). Revision B's flow adds no such diodes: its base has two gates of
+  `u_line_store.u_ram3`'s A_DIN[59] at 200.2 to 200.5 (antenna-1, release 3.1's base layout); its 115 and 120 MHz
+  levels were not measured, and no level of revision B runs the check.
+- Revision C's macro clock window holds with 7 ps to spare at the slow corner and 3 ps at the fast (calibration
+  macro, signoff-c-5): the fix stage reads the window with its new nets estimated, and its clock buffer, legalized
+  119 um from the pin as the rows there are full, read 2.215 ns there and 2.302 ns routed.
 - The timing models agree with flat timing at four levels and three corners (views-1): setup and hold within 0.05
   ps, clock to output within 1 ps, against max(20 ps, 2%). Their setup and hold variation is taken from flat timing
   (write_timing_model leaves derates out), so that part is not independent. Release 3.0's models lacked it (up to
