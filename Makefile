@@ -183,7 +183,19 @@ signoff-base: gds views
 	scripts/model_views.py check --views $(VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha \
 	    --report build/model_check/alrescha.txt || status=1; \
 	tests/model_views_bad.sh $(VIEW_DIR) || status=1; \
+	$(SUBMAKE) --no-print-directory check-antenna || status=1; \
 	exit $$status
+
+# Antenna rule on each level's GDS with the macros' own wires and gates, a diode or driver counting only from the
+# metal that joins it (scripts/check_antenna_strict.sh; its bad inputs run in signoff-c and CI)
+ANTENNA_DIR := build/antenna
+.PHONY: check-antenna eco-check-antenna eco120-check-antenna
+check-antenna:
+	scripts/check_antenna_strict.sh $(FLOW_DIR)/6_final.gds alrescha $(ANTENNA_DIR)/alrescha
+eco-check-antenna:
+	scripts/check_antenna_strict.sh $(ECO_DIR)/final/6_final.gds alrescha $(ANTENNA_DIR)/alrescha_eco115
+eco120-check-antenna:
+	scripts/check_antenna_strict.sh $(ECO120_DIR)/final/6_final.gds alrescha $(ANTENNA_DIR)/alrescha_eco120
 
 # The spare plan is judged on the base's placement: the rounds hold the spares, and the tree, repair and hold
 # buffers added after placement shift the regions' shares of standard cells by more than a cluster.
@@ -200,4 +212,5 @@ signoff-eco: eco eco-views
 	scripts/check_sdc_period.sh handoff $(ECO_VIEW_DIR)/alrescha_func.sdc 8.6957 || status=1; \
 	scripts/model_views.py check --views $(ECO_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha_eco115 \
 	    --report build/model_check/alrescha_eco115.txt || status=1; \
+	$(SUBMAKE) --no-print-directory eco-check-antenna || status=1; \
 	exit $$status

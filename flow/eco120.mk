@@ -82,6 +82,7 @@ signoff-eco120: eco120 eco120-views
 	scripts/check_sdc_period.sh handoff $(ECO120_VIEW_DIR)/alrescha_func.sdc 8.3333 || status=1; \
 	scripts/model_views.py check --views $(ECO120_VIEW_DIR) --cell alrescha --macro $(MACRO_NAME) --level alrescha_eco120 \
 	    --report build/model_check/alrescha_eco120.txt || status=1; \
+	$(SUBMAKE) --no-print-directory eco120-check-antenna || status=1; \
 	exit $$status
 $(eval $(call eco120_round,round7,$(ECO120_DIR)/round6.stamp,$(ECO120_DIR)/round6/6_final.gds))
 $(eval $(call eco120_round,round8,$(ECO120_DIR)/round7.stamp,$(ECO120_DIR)/round7/6_final.gds))
