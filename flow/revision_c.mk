@@ -110,7 +110,8 @@ signoff-c:
 	ALR_MACRO=RM_IHPSG13_1P_1024x64_c2_bm_bist XCHECK_DIR=build/c/xcheck scripts/check_reset_x.sh $(C_SIGNOFF_OUT)/layout/final.v || status=1; \
 	ALR_LEVEL=c scripts/check_sdc_period.sh source $(C_FLOW_DIR)/place.odb flow/constraints/alrescha_c_func.sdc 8.6957 || status=1; \
 	ALR_LEVEL=c scripts/check_sdc_period.sh handoff $(C_HANDOFF_DIR)/alrescha_c_func.sdc 8.6957 || status=1; \
-	$(SUBMAKE) --no-print-directory c-check-antenna test-check-antenna || status=1; \
+	$(SUBMAKE) --no-print-directory c-check-antenna || status=1; \
+	$(SUBMAKE) --no-print-directory test-check-antenna || status=1; \
 	exit $$status
 
 # The clock check must fail when a macro's clock leaves the window before its capture flops
