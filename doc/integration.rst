@@ -611,6 +611,9 @@ cost: the sub-makes get no share of a parent's ``-j`` jobserver, and the flow is
        small layouts that ``tests/antenna_strict_bad.sh`` writes: a gate under a long Metal3 wire fails without a
        diode and with a diode that only Metal4 joins (which the kit's own deck passes), and passes with one that
        Metal1 joins
+   * - ``check-antenna``, ``eco-check-antenna``, ``eco120-check-antenna``
+     - the same antenna rule on the GDS of ``alrescha``, ``alrescha_eco115`` and ``alrescha_eco120`` (into
+       ``build/antenna/LEVEL``), at the end of each level's sign-off target
    * - ``signoff-c``
      - revision C to GDS and views, ``signoff run signoff/alrescha_c.toml``, every own check of the base level (the
        clock-gate check with its bad cases included), the rename check of its views, and the antenna rule above
@@ -650,10 +653,10 @@ placed database (``tests/macro_diodes_bad.sh``: with the flow's diodes every gat
 um and the placement stays legal; without them, or with one taken away, the stage's report fails), the constraint,
 floorplan and early checks, and the antenna check's bad layouts. Each project check runs together with a test that
 shows it failing on a bad input, and the table write and the extra bench have bad-input tests of their own. The decap
-and heavy-edge checks, the model check and its bad models, and the antenna check on revision C's GDS need a routed
+and heavy-edge checks, the model check and its bad models, and the antenna check on each level's GDS need a routed
 database, so they run in ``make signoff`` and not in CI. The round gate (``scripts/judge_rounds.py``) is tested in
-CI on bad reports only. CI ends with a line ``N passed, M failed``; run signoff-c-5 gives the count on a clean clone
-of commit 47aeea7 (40 passed, 0 failed).
+CI on bad reports only. CI ends with a line ``N passed, M failed``; run signoff-6 gives the count on a clean clone
+of commit a80053c (40 passed, 0 failed).
 
 Rebuilding a release
 --------------------
@@ -679,10 +682,10 @@ Open points
 -----------
 
 - `signoff`'s antenna check reads check_antennas, which sees a macro only through its LEF. The project's antenna
-  check on the GDS stands in at revision C, where it fails on one standard-cell net away from the macros (run
-  signoff-c-5: the D input of `u_regs.pix_rdata[21]` at 200.16 against 200). Revision B's flow puts no diodes at the macros' edges, and its base
-  layout has two gates at a cumulative ratio of 200.2 to 200.5 against 200 (run antenna-1: `u_line_store.u_ram3`
-  A_DIN[59]); its 115 and 120 MHz levels were not measured, and no level of revision B runs the check.
+  check on the GDS stands in at every level and fails at every level (run signoff-6). Revision B's flow puts no
+  diodes at the macros' edges; at all three of its levels the same two gates inside ``u_line_store.u_ram3``
+  beside its pin A_DIN[59] read 200.54 against 200 from Metal4 on. Revision C fails on one standard-cell
+  net away from the macros, the D input of ``u_regs.pix_rdata[21]``, at 200.16.
 - IHP's extra DRC rules are not part of any level's sign-off, because they take about an hour on this die.
   They ran once on each revision of release 1.0 (run drc-extra-1) and of release 1.1 (run drc-extra-2), on revision
   B's three levels (run drc-extra-4) and on revision C (run checks-c-1).

@@ -418,6 +418,12 @@ The pitch puts a pair in the west gap and in the spine, and the straps carry the
 straps, 2 um wide at a 15 um pitch, lie only over the macros, where they cross the macros' Metal4 supply pins and
 join the TopMetal1 straps. Nothing is drawn on TopMetal2.
 
+The flow repairs antennas from the cells' and macros' LEF views and puts no diodes at the macros' edges. The
+project's antenna check on the GDS, which reads the macros' own wires and gates (section Antennas at the macro edges
+under Revision C; ``make check-antenna``, ``eco-check-antenna`` and ``eco120-check-antenna`` in ``make signoff``),
+reads 200.54 against 200 from Metal4 on at two gates inside ``u_line_store.u_ram3``, 8.1 um from its pin A_DIN[59],
+at each of the three levels, the same gates with the same ratio (run signoff-6). These are misses.
+
 Main sizes and margins
 ----------------------
 
@@ -842,6 +848,6 @@ their gates' pins.
 
 The project's antenna check (``make c-check-antenna``, in ``make signoff-c``) runs on the GDS, with the macros' own
 wires and gates, a copy of the kit's antenna deck in which a diode or driver protects a gate only at the metals that
-join it, and holds the cumulative ratio to the technology's 200 at every metal. Run signoff-c-5: no marker at a macro
-edge; one standard-cell net, the D input of `u_regs.pix_rdata[21]`, which a gate drives over about 480 um, reads
-200.16 from Metal4 on, and stays a miss.
+join it, and holds the cumulative ratio to the technology's 200 at every metal. Runs signoff-c-5 and signoff-6: no
+marker at a macro edge; one standard-cell net, the D input of `u_regs.pix_rdata[21]`, which a gate drives over about
+480 um, reads 200.16 from Metal4 on, and stays a miss.

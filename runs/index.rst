@@ -502,6 +502,17 @@ router's own markers unless the row says KLayout.
      - 0 (KLayout, main rules); antenna: no marker at a macro edge, one net at 200.16 (``u_regs.pix_rdata[21]`` D)
      - SIGNOFF PASS (28, record written); 38.85 mW; own antenna check FAIL; every other own check passes,
        calibration macro 0.007 to 0.095 ns ahead
+   * - signoff-6, revisions B and C
+     - 826e7a4
+     - one make signoff on an empty folder, with the antenna check on the GDS of every level
+     - +0.236, +0.118, +0.044; +0.121 ns
+     - 0
+     - +0.034; +0.071 ns
+     - 0
+     - 0 (KLayout, main rules); antenna: 200.54 at two gates beside ``u_line_store.u_ram3`` A_DIN[59] at each level of
+       revision B, 200.16 at revision C (``u_regs.pix_rdata[21]`` D)
+     - SIGNOFF PASS at four levels (record check equal); own antenna check FAIL at each; every other own check
+       passes; layout pictures equal to the committed ones
 
 Bench 2 (``runs/bench-2.rst``) records the clock-gate check, the full-size frame without an end and the table write
 check, from CI at commit ec7db18.

@@ -17,13 +17,14 @@ Alrescha-HDR Specification, Interface, Integration Notes and Design Review.
 
 Revision B's figures come from runs power-2, power-3 (commit 9d12c40) and eco120-4 (fefa528), repeated from an empty
 build folder by runs release-6 (98786cb), release-7 (1645212) and release-8 (f18e517). Revision C's come from run
-signoff-c-5 (d76a8c4 and 47aeea7) in a clean clone, the first layout with antenna diodes at the macros' edges. Each
-level is one flat block, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the
-macros.
+signoff-c-5 (d76a8c4 and 47aeea7) in a clean clone, the first layout with antenna diodes at the macros' edges. The
+antenna figures of all four levels come from run signoff-6 (826e7a4), one `make signoff` in a clean clone, which
+rebuilt every level with the layouts of release 3.1 (revision B) and signoff-c-5 (revision C). Each level is one
+flat block, so its own timing is the flat timing. SRAM figures rest on the kit's Liberty views of the macros.
 
 | Target | Specification | `alrescha`, 110 MHz | `alrescha_eco115`, 115 MHz | `alrescha_eco120`, 120 MHz | `alrescha_c`, 115 MHz |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS and the own checks | PASS (power-2) | PASS (power-3) | PASS (eco120-4) | SIGNOFF PASS; own antenna check fails (signoff-c-5) |
+| Sign-off | SIGNOFF PASS and the own checks | SIGNOFF PASS (power-2); own antenna check fails (signoff-6) | SIGNOFF PASS (power-3); own antenna check fails (signoff-6) | SIGNOFF PASS (eco120-4); own antenna check fails (signoff-6) | SIGNOFF PASS; own antenna check fails (signoff-c-5, signoff-6) |
 | Power, video window, typical | at most 40.0 mW (41.63 mW at 115 MHz) | 34.60 mW | 36.10 mW | 37.81 mW | 38.85 mW |
 | Setup, slow (1.08 V, 125 C, 5% OCV) | met | +0.236 ns | +0.118 ns | +0.044 ns | +0.121 ns |
 | Setup, fast corner | met | +3.534 ns | +3.346 ns | +3.180 ns | +3.226 ns |
@@ -39,7 +40,7 @@ macros.
 | Utilization | 53% at floorplan | 52.4% at floorplan, 57.5% routed | 57.5% routed | 57.6% routed | 53.1% at floorplan, 59.1% routed |
 | Static IR drop | 3% per rail | 0.063% (0.76 mV) | 0.066% (0.79 mV) | 0.069% (0.83 mV) | 0.090% (1.08 mV) |
 | DRC, LVS | no marker | clean | clean | clean | clean |
-| Antenna ratio on the GDS, macros included | at most 200 | 200.5 at one macro input (antenna-1) | not measured | not measured | 200.2, one net (signoff-c-5) |
+| Antenna ratio on the GDS, macros included | at most 200 | 200.54 at two gates of one macro input | 200.54, the same gates | 200.54, the same gates | 200.16 at one standard-cell input |
 | Outline | 1.6:1; B 2.58 to 2.64, C 2.33 to 2.42 mm2 | 2044.32 x 1277.64 um | the same | the same | 1953.60 x 1217.16 um |
 | Throughput | one pixel per cycle | 1000 pixels per 1000 cycles | the same RTL | the same RTL | 1000 per 1000 cycles |
 | Verification | bench, 90% coverage, mutants | 12 runs pass, lines 99.2%, branches 98.0%, mutants 100%, 90% | the same RTL | the same RTL | 12 runs pass, lines 99.2%, branches 98.1%, mutants 100%, 90% |
@@ -62,7 +63,7 @@ Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), and ngspice for `make dec
 `signoff` is the project's sign-off command, and only its SIGNOFF PASS signs a level off. The project's own checks
 cover the targets that `signoff` does not measure (clock tree, floorplan and decap, heavy-edge decap, scan shift,
 clock gates, frozen cells, SDC period, macro reset, four-state reset, the hand-off views' timing models against flat
-timing, revision C's renamed views, and the antenna rule on revision C's GDS with the macros' own wires and gates,
+timing, revision C's renamed views, and the antenna rule on each level's GDS with the macros' own wires and gates,
 which `signoff`'s antenna check sees only through their LEFs). `make signoff` builds every level from a clean
 checkout to GDS and views, runs `signoff` in full and the own checks at each level, then `signoff` on every earlier
 ECO round. Revision C (`make signoff-c`, in `build/c/`) runs beside revision B's levels. With `RECORD=--record` it
@@ -99,13 +100,14 @@ release 1.2 adds its metal revisions, as the Alrescha-HDR Integration Notes, sec
 
 ## Open items
 
-- `signoff`'s antenna check sees a macro only through its LEF; `make c-check-antenna` stands in at revision C and
-  fails (signoff-c-5): no marker at a macro edge, but the D input of `u_regs.pix_rdata[21]`, driven over about 480
-  um, reads 200.16 against 200 from Metal4 on, which the flow's LEF-based repair leaves. Releases 3.0 and 3.1 deliver
-  revision C's layout without the diodes at the macros' edges, which breaks the rule at two address inputs of
-  `u_line_store.u_ram1` (Design Review, row C9). Revision B's flow adds no such diodes: its base has two gates of
-  `u_line_store.u_ram3`'s A_DIN[59] at 200.2 to 200.5 (antenna-1, release 3.1's base layout); its 115 and 120 MHz
-  levels were not measured, and no level of revision B runs the check.
+- `signoff`'s antenna check sees a macro only through its LEF; the project's check on the GDS stands in at every
+  level and fails at every level (signoff-6; `tb/pending`, row `check_antenna_strict`). Revision B's flow puts no
+  diodes at the macros' edges: at all three of its levels the same two gates inside `u_line_store.u_ram3`, 8.1 um
+  from its pin A_DIN[59], read 200.54 against 200 from Metal4 on (200.16 at Metal3). Revision C has no
+  marker at a macro edge, but the D input of `u_regs.pix_rdata[21]`, driven over about 480 um, reads 200.16 from
+  Metal4 on, which the flow's LEF-based repair leaves. Releases 3.0 and 3.1 deliver revision C's layout without the
+  diodes at the macros' edges, which breaks the rule at two address inputs of `u_line_store.u_ram1` (Design Review,
+  row C9).
 - Revision C's macro clock window holds with 7 ps to spare at the slow corner and 3 ps at the fast (calibration
   macro, signoff-c-5): the fix stage reads the window with its new nets estimated, and its clock buffer, legalized
   119 um from the pin as the rows there are full, read 2.215 ns there and 2.302 ns routed.
